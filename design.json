@@ -25,7 +25,18 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {"top": "saft_tb", "files": ["tb/saft_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 10,
+            "plusargs": ["+test=workload",
+                         "+test=loop",
+                         "+test=resets_core +verilator+rand+reset+2",
+                         "+test=resets_sweep",
+                         "+test=resets_ring +verilator+rand+reset+2",
+                         "+test=backpressure",
+                         "+test=stalls",
+                         "+test=order",
+                         "+test=edge",
+                         "+test=apply"],
+            "timescale": "1ns/1ps"},
   "spec": "doc/specification.rst",
   "model": "model/saft_model.py",
   "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],

@@ -188,7 +188,8 @@ carry rows ``4 Gi`` to ``4 Gi + 3`` in the same order, where
 ``img_valid`` is low while ``rst_n`` or the core's synchronized reset is
 active. A beat that has been presented stays until it is taken, however long
 ``img_ready`` is held low, and the engine stalls behind it as described under
-Operation.
+Operation. The one exception is a core reset, which drops ``img_valid`` and the
+beat at once.
 
 Operation
 ---------
@@ -232,8 +233,8 @@ The image window holds 32 columns, one in each column slot
 ``slot = column mod 32``. Each slot has a flag, which is clear when the slot
 is blank. A contribution is the first to its pixel when the flag of its slot is
 clear at the time it is made. All 32 flags are set when the focus of a normal
-record ends. A slot's flag is cleared when its column is drained, by reset and
-by a flush.
+record ends. A slot's flag is cleared when the drain of its column issues its
+last bank read, by reset and by a flush.
 
 Column order
 ~~~~~~~~~~~~
@@ -263,10 +264,25 @@ with kind 0.
 
 A flush drains every column whose flag is set, in increasing column order
 starting from the oldest column of the window, with kind 2, and then clears
-all flags. A flush requested through ``CONTROL.flush`` is made after the
-focus and the normal drain of the current record, if any, and before the
-focus of the next one. Note that when the engine is idle the flush starts at
-once.
+all flags.
+
+Record boundary
+~~~~~~~~~~~~~~~
+
+The record boundary is the point at which the engine commits to the focus of
+the next warped record. It comes after the focus of the record before and the
+reads of that record's normal drain, and before any contribution of the new
+record. At the boundary the engine takes, in this order:
+
+1. a flush requested through ``CONTROL.flush``,
+2. an apply requested through ``CONTROL.apply``, with a flush first when it
+   changes the dwell enable,
+3. the column compare of the new record and any drain or flush it calls for.
+
+A record that follows a flush starts a blank window, so step 3 then makes no
+compare. When the engine is idle, a requested flush or apply is taken at once
+in the same order. A request written while a record is being focused is
+therefore taken at the boundary of the next record.
 
 Dwell mode
 ~~~~~~~~~~
@@ -349,7 +365,8 @@ leaves every other word as it is. It answers as follows:
 The node is idle when no access to the core is in flight. The host repeats a
 request that was answered busy. A packet that a new first word cuts short is
 not carried out, although its header may already have left with status 1 or
-2. After ``ring_rst_n`` is released the node passes words but decodes nothing
+2. A read answered from the buffer empties the buffer only once its second
+data word has passed, so a cut-short answer leaves the buffer full. After ``ring_rst_n`` is released the node passes words but decodes nothing
 until the next word with the first-word flag.
 
 Each access crosses into the core through a request/acknowledge handshake
@@ -405,9 +422,8 @@ Registers
 
 Unused bits read 0. Every other address is unmapped. The shadow registers
 read back what was written. ``CONTROL.apply`` copies all shadow registers to
-the working set at the next record boundary, which is the start of a record's
-focus, or at once when the engine is idle, so that no record ever sees half an
-update. A warp-table write takes effect at once, so the host must write a
+the working set at the next record boundary (see Operation), or at once when
+the engine is idle, so that no record ever sees half an update. A warp-table write takes effect at once, so the host must write a
 table that no record in flight selects.
 
 Where requests meet
@@ -434,6 +450,8 @@ Where requests meet
        boundary after an apply
    * - apply and flush pending together
      - the flush is made first
+   * - flush or apply written while a drain is stalled by ``img_ready``
+     - taken at the boundary of the next record, after that drain
    * - dwell on or off
      - takes effect at an apply, after a flush of the window
 
@@ -468,4 +486,8 @@ The minimum length of ``rst_n`` covers the ring side's view of it: the core
 takes a new access only after it has seen the request line low since its own
 reset ended. After a reset the first access can be made in the first cycle
 after the synchronizer releases, which is two cycles of the reset's own clock
-after the reset input rises.
+after the reset input rises. The record stream is one cycle later, because
+``rec_ready`` comes from a flop: it rises on the third rising edge of ``clk``
+after ``rst_n`` rises, so the first beat is accepted on the fourth. The ring node sees the end of a core reset
+through its own synchronizer, so ring accesses to the core are answered with
+status 3 until two ``ring_clk`` cycles after ``rst_n`` rises.

@@ -1,0 +1,160 @@
+Crimson-SAFT design review
+==========================
+
+Each fault found by working concrete cases through the plan is listed below
+with its failing case, its severity, the fix now in *Crimson-SAFT
+specification* or the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - In dwell mode as first planned, each contribution matches the one just
+       before it, and in normal order a lane's pixel addresses never repeat
+       within 32 cycles. No stimulus from the ports reaches the forwarding of
+       the contributions 2 and 3 ahead or the read that meets a write on the
+       same edge, so a wrong priority or a use of the undefined read passes.
+     - high
+     - Dwell mode takes a stride of 1 to 4 pixels per lane, taken in turn.
+     - loop, at every stride on every lane
+   * - 2
+     - The drain of column x - 16 has read its words when ``img_ready`` falls
+       for about 1,100 cycles. The focus of record x + 1 reaches offset +15
+       (column x + 16, same slot) with the flag still set and adds to column
+       x - 16's sums, and the late clear then wipes record x + 1's flag.
+     - high
+     - The slot flag is cleared when the drain issues the slot's last read.
+     - backpressure, stream stalled at a drain's last beat for longer than a
+       record
+   * - 3
+     - Headers 100, 101, 103. Column 86 is never drained and its slot is
+       reused by column 118 with the flag set, so 118 starts from 86's sums.
+       A repeat (101, 101) drains column 85 twice, and a step back mixes two
+       columns under one tag.
+     - high
+     - Each header is compared with the last. A forward skip first drains
+       every flagged column below the new column - 16. A repeat or step back
+       flushes the window and sets ``STATUS.order``.
+     - order, with a skip of 2, a skip of more than 32, a repeat and a step
+       back
+   * - 4
+     - At three lanes each bank needs 1,376 words and a record about 1,540
+       cycles, at two lanes 2,048 words and 2,210 cycles. The kit has no
+       two-port macro over 1,024 words, and the limit of 1,200 cycles fails.
+     - high
+     - ``LANES`` is fixed at 4. A cell count off 32,000 corrects the planned
+       size, with neither padding nor cut function.
+     - workload, ``FIGURE record_cycles`` against 1,200
+   * - 5
+     - The 32 weights take eight ring writes, each applied at the next record
+       boundary on its own. A boundary after the fourth write gives record x
+       new weights for offsets -16 to -1 and old ones for 0 to +15.
+     - medium
+     - Pitch, weights and dwell setting are shadow registers, copied to the
+       working set at the first boundary after an apply.
+     - apply, with an apply in mid-record
+   * - 6
+     - After reset a dwell record writes a few pixels per lane yet sets all 32
+       slot flags. Once dwell is off, the drain sends power-up contents and
+       the next record adds to them.
+     - high
+     - A dwell record changes no flag, drains no column and sends a dwell
+       report. Dwell is switched only by an apply, after a flush.
+     - loop, dwell straight after reset and then normal records
+   * - 7
+     - ``ring_rst_n`` is released as the first data word of a packet arrives.
+       The node decodes it as a header, may write {second data word, next
+       header} to a register, and reads every later header as data.
+     - high
+     - Ring words carry a first-word flag. After reset the node decodes
+       nothing until a first word, and it carries out no packet that a new
+       first word cuts short.
+     - resets, ring reset released in each word of a packet
+   * - 8
+     - A ring write is accepted and its request raised, then ``rst_n`` is
+       asserted before the core's synchronizer passes the request. The write
+       lands after the reset. A stale read buffer answers a read during the
+       reset with old data instead of an error.
+     - high
+     - The core's reset is synchronized into ``ring_clk`` and clears the
+       pending request and the read buffer. The core takes a request only
+       after seeing the request line low since its reset, and the minimum
+       ``rst_n`` length covers that.
+     - resets, core reset in each cycle of a ring write and a ring read
+   * - 9
+     - The sign-off size entry is twice the 32,000-cell estimate and
+       synthesis may hold 1.5 times the planned size, so up to 96,000 logic
+       cells would pass the size check.
+     - low
+     - No change. The 32,000 is an estimate until first synthesis, and
+       synthesis settings alone move the count by half. Placed cells are
+       reported against 32,000, and the outline is sized from the measured
+       netlist.
+     - first synthesis, and placed cells in each run record
+   * - 10
+     - The plan gave 0.85 ns of hold at the macro inputs, the smallest table
+       entry. With realistic slews the hold at slow is 0.89 to 1.02 ns on the
+       addresses and up to 1.09 ns on the data inputs.
+     - low
+     - We plan with 1.05 ns, about two delay cells on each of the 356
+       switching macro inputs (some 700 cells within the 32,000).
+     - first whole sign-off run, timing at slow, hold
+   * - 11
+     - With the record stream never idle, the header of record x + 2 lands in
+       the slot that the warp of record x has just released, about ten cycles
+       before bin 159 of x is written. A warp that takes the column from the
+       capture's slot registers at that point compares and drains record x
+       under the column of x + 2.
+     - high
+     - The warp latches slot, column and table select in its first cycle. It
+       releases the slot in the cycle its last sample read is presented, so
+       the first new sample is written at least two edges after that read.
+     - workload, where each record meets this hand-over, and extremes, with a
+       table whose bin 159 reads samples 0 and 1
+   * - 12
+     - An apply that turns dwell on is pending when record x arrives with a
+       step back. Compared first, x sets ``STATUS.order`` and flushes as a
+       normal record and is then focused as a dwell record. Applied first, x
+       compares nothing. The RTL and the model may choose differently.
+     - medium
+     - At the boundary (the cycle bin 159 of x is written) the engine takes a
+       pending flush, then an apply with its flush, then the compare with its
+       skip drain or order flush, then the focus.
+     - apply, with apply and flush together and a dwell change together with
+       a step back
+   * - 13
+     - ``img_ready`` is held low during the skip drain before record x, and a
+       flush or apply is written meanwhile. Taken at the start of the focus,
+       the flush empties a window that x has already been compared against,
+       and an apply that changes the dwell enable turns x, compared as a
+       normal record, into a dwell record.
+     - medium
+     - Flush and apply requests are sampled only at the boundary. A request
+       written during a stalled drain waits for the next record.
+     - backpressure, with flush and apply written during a stalled skip drain
+   * - 14
+     - A write answered with status 1 in its header is cut short by a new
+       first word before its second data word. The header has left as done,
+       but no write can be made. A read hit cut short would lose its value if
+       the buffer were emptied at the header.
+     - medium
+     - A word that has left cannot be recalled, so the header stays. A
+       packet cut short is not carried out, and the read buffer is emptied
+       only after both data words have passed. The host takes a packet that
+       comes back short as not done.
+     - resets, packets cut after the header and after the first data word,
+       then read back
+   * - 15
+     - In normal order a pixel takes 32 contributions, at most 267,386,880 in
+       magnitude, so no normal record reaches the 32-bit saturation and a
+       missing saturation passes.
+     - low
+     - No design change. Dwell at stride 1 with full-scale bins and weight
+       255 saturates a pixel after 258 contributions.
+     - extremes, dwell saturation of both signs

@@ -1,0 +1,691 @@
+Crimson-SAFT specification
+==========================
+
+Crimson-SAFT is the synthetic aperture focusing engine of the rail inspection
+SoC. It takes Lamb-wave records of 512 samples from the digitizer buffer,
+warps each record into 160 range bins to undo the dispersion, and spreads
+every bin over a rolling image window of 32 columns by 128 rows. A column that
+no later record can reach is drained to the fabric. The block is one flat hard
+macro in IHP SG13G2 with seven SRAM macros and about 32,000 standard cells,
+and it is closed at 100 MHz at the slow corner (1.08 V, 125 C). Its results
+match the reference model bit for bit.
+
+The ports, registers, stream formats and arithmetic are defined in
+*Crimson-SAFT interface*. Here we describe how the block is built to meet
+that contract, and we derive its sizes and margins.
+
+Design
+------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Unit
+     - Module
+     - Job
+   * - top
+     - ``saft``
+     - instances, reset synchronizers, scan ports
+   * - record capture
+     - ``saft_capture``
+     - takes the record stream, writes the even and odd sample banks, owns
+       the two record slots
+   * - dispersion warp
+     - ``saft_warp``
+     - warp table, gather of two neighbouring samples, interpolation, gain
+   * - warped-record store
+     - ``saft_store``
+     - 160 bins of 16 bits in flops, read as a window of four bins
+   * - focus sequencer
+     - ``saft_sequencer``
+     - record control, column offset and row group, the offset term of the
+       range, column order, slot flags
+   * - focusing lane (four)
+     - ``saft_lane``
+     - range bin, pick from the window, apodization product, pixel
+       read-modify-write, image bank
+   * - column drain
+     - ``saft_drain``
+     - reads a finished column from the four banks and sends it on the image
+       stream
+   * - control ring node
+     - ``saft_ring``
+     - ring packets in the ``ring_clk`` domain, handshake into the core
+   * - core registers
+     - ``saft_registers``
+     - shadow and working registers, control and status, warp table access
+   * - wrappers
+     - ``saft_ram_image``, ``saft_ram_record``, ``saft_ram_table``,
+       ``saft_clock_gate``, ``saft_sync``, ``saft_reset_sync``
+     - SRAM macros, clock gates and synchronizers
+
+The lane count is the top-level parameter ``LANES``, fixed at 4. With three
+lanes each bank would need 43 row groups of 32 columns (1,376 words) and a
+record would take about 1,540 cycles. With two lanes it would be 2,048 words
+and about 2,210 cycles. The kit has no two-port macro deeper than 1,024
+words, and both counts are over the record limit of 1,200 cycles.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 30 19 17 17
+
+   * - Instance
+     - Macro
+     - Address
+     - Port A
+     - Port B
+   * - ``u_capture.u_even``
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - {slot, sample / 2}
+     - capture writes even samples
+     - warp reads
+   * - ``u_capture.u_odd``
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - {slot, sample / 2}
+     - capture writes odd samples
+     - warp reads
+   * - ``u_warp.u_table``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - {table, bin}
+     - warp reads, ring accesses in free cycles
+     - (single port)
+   * - ``u_lane[k].u_bank``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - {column slot, row group}
+     - focus and drain read
+     - pixel writes
+
+The wrappers tie the BIST inputs off, the DLY inputs to 1 and the bit masks to
+all ones, and they hold the memory enables low while ``scan_mode`` is high.
+Read data leaves a wrapper straight from the macro pins and goes into a flop
+at the macro's pin edge with no logic in front, because the read takes most
+of the cycle at slow (see `Clocking and timing`_). Entries 160 to 255 of each
+warp table are stored but never read.
+
+A read and a write of the same word on the two ports of a macro in one cycle
+give undefined read data. The capture and the warp avoid this by working on
+different slots, and the pixel loop forwards the written value and ignores
+the read.
+
+Record capture and warp
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A record arrives as one header beat and 512 sample beats. The capture keeps
+each slot's column and table select in registers and writes sample ``i`` to
+the even or odd bank at word {slot, ``i`` / 2}. It fills one slot while the
+warp reads the other, and it drives ``rec_ready`` low from a flop once both
+slots hold records that the warp has not finished reading. When both slots are
+full the warp takes the older one.
+
+The warp starts when a slot is full and the store is free. In its first cycle
+it latches the record's slot, column and table select. It has to, because
+it releases the slot after its last sample read, about ten cycles before bin
+159 is written, and with a busy stream the next header lands in that slot
+straight away. The release is raised in the cycle the last read address is
+presented, so ``rec_ready`` rises on that read's edge. The header takes the
+next edge, and the first new sample is written two or more edges after the
+read.
+
+For bin ``j`` the warp reads entry {table, ``j``} and then samples ``s`` and
+``s + 1``, where ``s`` is the entry's source index. Neighbouring samples sit
+in different banks, so both come in one read cycle:
+
+* for an even ``s``, ``a`` is even word ``s / 2`` and ``b`` is odd word
+  ``s / 2``
+* for an odd ``s``, ``a`` is odd word ``(s - 1) / 2`` and ``b`` is even word
+  ``(s + 1) / 2``
+
+For example ``s = 37`` reads odd word 18 and even word 19. Index 511 has no
+upper neighbour, so the warp takes odd word 255 for both ``a`` and ``b`` and
+ignores the even read. Interpolation and gain each round half up and saturate
+to 16 bits, as the interface gives them. The warp takes ``WARP_LATENCY`` (10)
+cycles from the first table read to the store write of bin 0, and then writes
+one bin a cycle with no gaps.
+
+The store holds the 160 bins in four ways of 40, interleaved by bin mod 4.
+A window of bins ``k`` to ``k + 3`` takes one bin from each way (way
+``(k + i) mod 4``, index ``(k + i) div 4``) and rotates them into order. Bins
+of 160 and above read as zero.
+
+Focusing
+~~~~~~~~
+
+The sequencer walks the column offsets ``o`` from -16 to +15 and, within each,
+the row groups ``g`` from 0 to 31, one pair a cycle, so a record takes 1,024
+focus cycles. Lane ``k`` works on row ``r = 4g + k`` of column ``x + o``. The
+range bin is ``floor(sqrt(D + r^2))`` with ``D = floor((|o| P)^2 / 256)``,
+``P`` being the pitch in sixteenths of a bin per column. This equals the floor
+of the square root of ``(o * pitch)^2 + r^2``, because ``n^2 <= X`` holds
+exactly when ``n^2 <= floor(X)`` for an integer ``n``. ``D`` changes once per
+column and is shared by the four lanes. Each lane front end takes its own
+root. The radicand reaches 65,025 + 16,129 = 81,154 (17 bits) and the root 284
+(9 bits).
+
+The range grows by at most one bin per row, so the four rows of a group lie
+within lane 0's bin and the three after it. The store therefore sends one
+window a cycle, addressed by lane 0's bin, and each lane picks its bin from the
+window by the difference. For example, with ``P = 40`` (2.5 bins per column),
+``o = -7`` and ``g = 3`` we get ``|o| P = 280`` and
+``D = floor(78,400 / 256) = 306``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Row
+     - D + r^2
+     - Bin
+     - Pick
+   * - 0
+     - 12
+     - 450
+     - 21
+     - 0
+   * - 1
+     - 13
+     - 475
+     - 21
+     - 0
+   * - 2
+     - 14
+     - 502
+     - 22
+     - 1
+   * - 3
+     - 15
+     - 531
+     - 23
+     - 2
+
+The store sends bins 21 to 24. The exact radicand for lane 1 is
+17.5^2 + 13^2 = 475.25, whose root 21.8 also gives bin 21.
+
+Each lane multiplies its bin (signed, 16 bits) by the weight ``w[o + 16]``
+(unsigned, 8 bits) into a signed 24-bit contribution. The contribution goes
+with its pixel address {``(x + o) mod 32``, ``g``} and a first flag through
+one pipeline register to the lane's read-modify-write above its bank, so the
+64-bit window never has to cross the block in one cycle.
+
+Pixel read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane accepts one contribution a cycle. For a contribution accepted on
+edge ``t``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Step
+   * - ``t``
+     - contribution, pixel address and first flag registered
+   * - ``t + 1``
+     - port A samples the read address
+   * - ``t + 2``
+     - read data registered at the macro's data pins
+   * - ``t + 3``
+     - saturated sum registered
+   * - ``t + 4``
+     - port B writes the sum
+
+The pixel therefore holds the contribution four cycles after acceptance,
+one inside the limit of five.
+
+A later contribution accepted on edge ``t + n`` reads on edge ``t + n + 1``.
+For ``n`` of 1 or 2 that read comes before the write on ``t + 4``. For
+``n = 3`` the read and the write meet on the same edge, where the macro's read
+data is undefined. From ``n = 4`` on, the bank already holds the sum. So three
+older contributions, the ones 1, 2 and 3 ahead, must be forwarded. As an
+example, a contribution accepted on edge 10 is written on edge 14, and one
+accepted on edge 13 to the same pixel presents its read for edge 14.
+
+The contribution one ahead is the tight case. Its sum is registered on the
+same edge as the new read data, and the new sum is due one edge later, so the
+sum register feeds the adder within one cycle. For the two older ones the
+address compares are made a cycle ahead and registered, and their sums, held
+in two history registers, are chosen against the bank data before the loop.
+What remains in the loop is a registered match bit, a 2:1 select between the
+sum register and the pre-selected value, the 32-bit signed add of the 24-bit
+contribution, and the saturation. The youngest match wins, and a contribution
+marked first adds to zero in place of the bank and the forwarded values. The
+loop's slack at slow is reported in every run record.
+
+A column slot is blank until its first record, which the sequencer tracks with
+32 slot flags. The flags are cleared at reset, by a flush, and when the drain
+issues the last read of a slot. All of them are set when the focus of a normal
+record ends. The sequencer marks a contribution first when its slot's flag is
+clear. In normal order a pixel gets one contribution per record, so no
+clearing pass over the banks is needed. The flag is cleared at the drain's
+last read, not at its last beat, because a fabric that stalls after the read
+lets the next record focus into the same slot, and a late clear would wipe
+that record's flag.
+
+In normal order a pixel takes 32 contributions in all (from records ``c - 15``
+to ``c + 16``), at most 32 x 8,355,840 = 267,386,880 in magnitude. The 32-bit
+saturation is therefore reached only in dwell mode, after 258 full-scale
+contributions to one pixel.
+
+Dwell mode
+~~~~~~~~~~
+
+In normal order a lane's pixel addresses never repeat within 32 cycles, so
+the forwarding paths would never be exercised from the ports. Dwell mode is
+the diagnostic mode for them. It sends the 1,024 contributions of a record to
+``N`` pixels per lane (column slot ``x mod 32``, row groups ``G`` to
+``G + N - 1`` taken in turn), with a stride ``N`` from 1 to 4. A contribution
+then meets the one ``N`` ahead of it on the same pixel. A stride of 1
+exercises the loop, 2 and 3 the older paths (3 being the read that meets a
+write on the same edge), and 4 the bank itself. The first ``N`` contributions are marked
+first.
+
+A dwell record compares no column, changes no slot flag and drains no column.
+When its focus ends the drain sends a dwell report with the ``4 N`` dwell
+pixels. Dwell is switched on or off only by an apply, and the engine flushes
+the window before the change, so the flags are clear throughout dwell and the
+first normal record afterwards starts a blank window.
+
+Drain and column order
+~~~~~~~~~~~~~~~~~~~~~~
+
+The focus of record ``x`` completes column ``x - 16``. The drain reads that
+column after the record's last pixel write, which falls in the warp of the
+next record while port A of the banks is free. One read across the four banks
+gives rows ``4g`` to ``4g + 3``, which are two beats. A column is a tag beat
+and 64 pixel beats, 65 stream cycles, well inside the 160-cycle warp. The
+focus of the next record waits until the drain has issued its last read, so
+an ``img_ready`` held low for longer than the warp holds the engine back and,
+once both slots are full, the record stream too.
+
+The sequencer compares the column of each normal record with that of the last
+one. A step of one is the normal case. A forward skip first drains, in
+increasing column order, every flagged column below the new column - 16. The
+drain walks the at most 31 flagged slots, not the skipped columns, so even a
+skip of thousands of columns costs at most 31 column drains (2,015 stream
+cycles). A repeat or a step back flushes the window and sets
+``STATUS.order``. The first record after reset, a flush or a dwell change
+starts a blank window at its own column. A flush drains every flagged column,
+starting from the oldest, and then clears all flags.
+
+Record boundary
+~~~~~~~~~~~~~~~
+
+The boundary of record ``x`` is the cycle in which its warp writes bin 159.
+Pending flush and apply requests are sampled there and only there, and the
+engine then works in this order:
+
+1. a flush requested through ``CONTROL.flush``
+2. an apply, preceded by a flush when it changes the dwell enable
+3. the column compare of record ``x`` under the new working set, with its
+   skip drain or order flush
+4. the focus of record ``x``
+
+A request that arrives after the boundary waits for the next one. In steady
+state the focus starts in the cycle after the boundary, but a stalled drain
+can hold it back for any time, and a flush or apply written in that gap must
+not change a compare that has already been made. When the engine is idle, a
+request is taken at once.
+
+Record period
+~~~~~~~~~~~~~
+
+The store is the one resource that the warp and the focus of a record use in
+turn, for 160 cycles of writes and then 1,024 cycles of window reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Cycles
+   * - warp writes
+     - 160
+   * - focus window reads
+     - 1,024
+   * - store busy per record
+     - 1,184
+   * - planned period, with hand-over cycles
+     - about 1,190
+   * - limit
+     - 1,200
+   * - digitizer record interval (512 samples at 20 MS/s, 100 MHz)
+     - 2,560
+
+Done one after the other, a record would also pay the warp latency (10
+cycles), the lane pipeline behind the last window (about 10) and the column
+drain (65), about 1,270 cycles. We hide all three. The sequencer starts the
+next warp early enough (``WARP_LATENCY`` cycles) that its first store write
+falls in the cycle after the last window read, and the lane tail and the
+drain run during the warp. The focus starts in the cycle after bin 159 is
+written. The store alone needs 1,184 cycles, which leaves 16 cycles to the
+limit for the hand-overs. We plan about 1,190, so a hand-over may cost a
+cycle or two but no more. The record stream takes 513 cycles for a record at full
+rate, which fits inside the focus of the record before, so the throughput is
+measured with the stream never idle. The engine uses less than half of the
+digitizer's 2,560 cycles. A skip that drains 31 columns adds about 2,015
+cycles to one record, and the free slot absorbs that at the digitizer's rate.
+
+Control ring and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node sits in the ``ring_clk`` domain and registers each 16-bit word
+once. It never stores or inserts a packet. As a request for this node passes,
+the node rewrites the header's status and, for a read that hits its read
+buffer, the two data words. It keeps at most one access to the core in flight
+and carries it over with a request/acknowledge handshake through two-flop
+synchronizers. The ring side holds the address and data stable while the
+request is high, and the core holds the read data while the acknowledge is
+high, so no bus is synchronized. A read is answered busy first and answered
+from the one-entry read buffer when the host repeats it.
+
+After its reset the node decodes nothing until a word with the first-word
+flag. A packet that a new first word cuts short is not carried out. No write
+is made, no read is started, and a read buffer hit leaves the buffer full,
+because it is emptied only once both data words have passed. Only the header
+may already have left with status 1 or 2, so the host takes any packet that
+comes back with fewer than two data words as not done.
+
+The core registers hold pitch, weights and dwell setting as shadow registers,
+copied to the working set at a boundary after an apply, so that no record sees
+half an update. A warp table access goes to the warp, which makes it in a
+cycle that it does not need for its own table reads, at most 160 cycles later.
+
+Clocks, resets and modes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 30 40
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core
+     - ``clk``
+     - 10 ns in ``func``, 40 ns in ``shift``
+     - everything but the ring node
+   * - ring
+     - ``ring_clk``
+     - 40 ns, asynchronous to ``clk``
+     - ring node and its side of the handshake
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-flop synchronizer (``u_core_reset``, ``u_ring_reset``). A third
+synchronizer (``u_core_reset_ring``) gives the ring node the core's reset in
+``ring_clk``. A core reset alone empties the capture slots, clears the flags,
+column history and registers and ends any drain. The warp tables keep their
+contents. The ring node then answers core accesses with an error and clears
+its pending request and read buffer, and it goes on doing so until its own
+view of the core reset is released, two ``ring_clk`` cycles after ``rst_n``
+rises. A ring reset alone resets only the node, and the core runs on with the
+registers it holds.
+
+The minimum lengths are given in *Crimson-SAFT interface*, section Resets.
+The 4 ``ring_clk`` cycles of ``rst_n`` (16 core cycles) let the node clear its
+request and read buffer and let its two-flop acknowledge synchronizer show the
+core's acknowledge low before any new access can start. In case a request was
+already on its way when the reset came, the core takes a request only after it
+has seen the request line low since its reset ended. While a domain is in
+reset its ports accept nothing.
+
+The modes are ``func`` and ``shift``. Scan is full, with muxed scan flops and
+clock gates (``sg13g2_slgcp_1`` behind ``saft_clock_gate``) that take
+``scan_en`` as their test enable. ``scan_mode`` bypasses the reset
+synchronizers and holds the SRAMs disabled. There are eight chains, 0 to 6 on
+``clk`` and 7 on ``ring_clk``, so no chain crosses a clock. Shift runs both
+clocks at 25 MHz.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                   north: rec_* pins between the record banks
+    +------------------------------------------------------------------------+
+    | [warp table]     [even bank] || [odd bank]         pins face south     |
+    |          capture, warp datapath, store, sequencer, registers           |
+    |               lane front ends (range bin, pick, product)               |
+    | lane 0 loop   lane 1 loop    drain, ring    lane 2 loop   lane 3 loop  |
+    | [image bank 0][image bank 1]  channel  [image bank 2][image bank 3]    |
+    |                            pins face north                             |
+    +------------------------------------------------------------------------+
+                   south: img_*, ring_*, clk, rst_n, scan_* pins
+               about 3,490 um east-west by 1,000 um north-south
+
+The four image banks sit on the south edge, mirrored about the x axis so that
+their pins, which the macro has on one long edge, face north. They are placed
+two on either side of a centre channel of about 500 um that takes the south
+pins, the drain and the ring node. The record banks and the warp table sit on
+the north edge unmirrored, with their pins facing south onto the warp
+datapath, and the record stream pins come in between the two record banks.
+The store and the lane front ends sit in the middle of the block.
+
+Each lane's loop is placed as one compact group at the middle of its bank's
+pin edge, where the address and control pins are (about 307 to 378 um along
+the 685 um edge). The read-data flops spread along the data pins, which cover
+the whole edge, and they feed the loop a cycle later.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (mm2)
+   * - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 4
+     - 685.49 x 385.37
+     - 1.057
+   * - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 2
+     - 402.61 x 219.77
+     - 0.177
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 1
+     - 416.64 x 191.34
+     - 0.080
+   * - all macros
+     - 7
+     -
+     - 1.313
+
+The outline is about 3.5:1, long east-west, and is sized so that macros and
+cells fill 52% of the core at the start of placement. It is fixed at RTL
+freeze from the measured cell area.
+
+.. list-table:: Core size
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - macros
+     - 1.313 mm2
+   * - cells, planning estimate
+     - 0.50 mm2
+   * - cells at first synthesis
+     - to be measured
+   * - core at 52% utilization
+     - (1.313 + 0.50) / 0.52 = 3.49 mm2
+   * - core at 3.5:1
+     - about 3,490 x 1,000 um
+
+Each 0.1 mm2 of cells above the estimate adds 0.19 mm2 of core, about 95 um in
+width and 27 um in height. The sizes fit as follows. Along the south edge the
+four image banks and the channel take 4 x 685.49 + 500 = 3,242 um of the
+3,490. Along the north edge the warp table and the record banks take
+1,222 um plus the record channel. Between the two macro rows 395 um of height
+remains for the capture, warp, store, sequencer and lane front ends.
+
+The north edge carries the 19 record stream pins. The south channel carries
+125 pins, which are 67 of the image stream, 38 of the ring, ``clk``,
+``rst_n`` and 18 scan pins. No pin goes on the east or west edge.
+
+Signals route on Metal1 to Metal5. The power grid uses Metal5, TopMetal1 and
+TopMetal2, with Metal5 straps crossing each macro's Metal4 supply pins. Static
+IR drop is at most 2% on each rail, measured from the block's supply pins.
+The block is flat, so the whole 2% is its own share, and the chip grid's drop
+comes on top of it.
+
+Clocking and timing
+-------------------
+
+``clk`` enters at the south centre and runs along an east-west trunk in the
+middle of the block, from which the banks and the logic are fed. The macro
+clock pins are balanced with the flops that capture their read data.
+``ring_clk`` drives only the ring node and its synchronizers in the centre
+channel, so its tree is small. The uncertainty is 0.3 ns for setup and
+0.05 ns for hold on both clocks.
+
+The SRAM reads set the pace of the memory paths. Their clock-to-data time at
+slow is taken with the 5% derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Clock to data at slow
+     - With 5% derate
+     - Left of 10 ns after 0.3 ns uncertainty
+   * - image bank
+     - 7.5 ns
+     - 7.88 ns
+     - 1.82 ns
+   * - record bank, warp table
+     - 6.4 ns
+     - 6.72 ns
+     - 2.98 ns
+
+The 1.82 ns left on an image bank must cover the capture flop's setup and the
+wire to it, which is why the flop sits at the pin edge with no logic in
+front. The read data reaches the pixel loop a cycle later.
+
+Hold is the other limit at the macros. With realistic slews the macro inputs
+need up to about 1.05 ns of hold at slow. A delay cell (``sg13g2_dlygate4sd3_1``)
+gives about 0.55 ns there, so each of the 356 switching macro inputs
+(addresses, write data and the enables of each used port) will carry about two
+delay cells, some 700 cells counted within the 32,000.
+
+``clk`` and ``ring_clk`` are asynchronous, so paths between them are not
+timed as synchronous. Each crossing is a request or acknowledge line into a
+two-flop synchronizer, or a bus held stable while its line is high. The buses
+get a maximum delay of one core period, so that they settle before the
+synchronized line can be seen. The record stream has 3.5 ns outside the block
+because the digitizer buffer sits next to it, which leaves 6.2 ns inside for a
+registered input. ``rec_ready`` comes straight from a flop for the same
+reason.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Target
+     - Specification
+     - Plan
+   * - setup
+     - met at slow (1.08 V, 125 C) with 5% OCV, 0.3 ns uncertainty
+     - 1.82 ns left on the image bank reads
+   * - hold
+     - met at slow and fast, 0.05 ns uncertainty
+     - two delay cells per switching macro input
+   * - clocks
+     - ``clk`` 10 ns in ``func``, ``ring_clk`` 40 ns, both 40 ns in ``shift``
+     -
+   * - record stream ports
+     - 3.5 ns input and output delay on ``rec_*``
+     - registered at the north edge
+   * - image stream ports
+     - 4.0 ns on ``img_*``
+     - registered at the south channel
+   * - ring ports
+     - 20 ns on ``ring_*`` against ``ring_clk``
+     - registered once in the node
+   * - other ports
+     - 5 ns in ``func``, 10 ns in ``shift``
+     -
+   * - pin edges
+     - ``rec_*`` north, all others south, none east or west
+     - 19 north, 125 south
+   * - layers
+     - signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2
+     -
+   * - static IR drop
+     - at most 2% per rail
+     -
+   * - outline
+     - about 3.5:1, 52% starting utilization, fixed at RTL freeze
+     - about 3,490 x 1,000 um
+   * - pixel latency
+     - at most 5 cycles from acceptance
+     - 4 cycles
+   * - throughput
+     - at most 1,200 cycles a record at four lanes
+     - about 1,190 cycles
+   * - results
+     - bit for bit with the reference model
+     -
+   * - size
+     - about 32,000 cells, an estimate until first synthesis
+     - to be measured
+
+Verification
+------------
+
+The reference model follows *Crimson-SAFT interface* at transaction level. The
+top-level testbench is self-checking. It compares each image beat and register
+read with the model, and it is written from this specification and
+the interface, not from the RTL. Its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - workload
+     - records back to back with both streams never idle and random tables,
+       pitch and weights. It prints ``FIGURE record_cycles N``, the longest
+       steady-state interval between two accepted headers, and gives the
+       activity for power.
+   * - loop
+     - dwell at strides 1 to 4 on every lane, with back-to-back contributions
+       to one pixel, then normal records. The loop's slack at slow is
+       reported with it.
+   * - resets
+     - each reset alone, in mid-traffic and at its minimum length, both
+       together from a random start state, the core reset in each cycle of a
+       ring write and read, the ring reset released in each word of a packet,
+       packets cut short, and an access in the first cycle after each reset
+   * - backpressure
+     - ``img_ready`` held low at random and for longer than a record,
+       including at a drain's last beat and during a skip drain with flush and
+       apply requests written
+   * - order
+     - a skip of 2, a skip of more than 32, a repeat, a step back, and the
+       column wrapping from 32,767 to 0
+   * - extremes
+     - malformed records (an early header, stray samples) and extreme values:
+       source index 511, fraction 127, gain -1, bins 159 and 160, pitch 0 and
+       255, offsets -16 and +15, a table whose last bin reads samples 0 and 1,
+       and the pixel saturation in dwell at stride 1 with full-scale bins and
+       weight 255, both signs
+   * - apply
+     - an apply in mid-record, apply and flush together, a dwell change
+       together with a step back, and warp table writes between records
+
+Besides the testbench, a scan shift simulation runs through every chain, and a
+short four-state simulation checks that no control output is unknown after
+reset. Coverage, mutants, equivalence, clock-domain crossings, timing, layout
+and IR drop are checked by the sign-off run. Hold at slow on all macro inputs
+is first checked in the first whole sign-off run.
