@@ -269,10 +269,10 @@ all flags.
 Record boundary
 ~~~~~~~~~~~~~~~
 
-The record boundary is the point at which the engine commits to the focus of
-the next warped record. It comes after the focus of the record before and the
-reads of that record's normal drain, and before any contribution of the new
-record. At the boundary the engine takes, in this order:
+The record boundary is the wait between two records. It begins once the last
+contribution of the record before has been made, and it ends when the next
+record starts its focus or the drains that its column compare calls for.
+During the boundary the engine takes, in this order:
 
 1. a flush requested through ``CONTROL.flush``,
 2. an apply requested through ``CONTROL.apply``, with a flush first when it

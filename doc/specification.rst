@@ -317,21 +317,24 @@ starting from the oldest, and then clears all flags.
 Record boundary
 ~~~~~~~~~~~~~~~
 
-The boundary of record ``x`` is the cycle in which its warp writes bin 159.
-Pending flush and apply requests are sampled there and only there, and the
-engine then works in this order:
+The boundary of record ``x`` is the stretch between records in which the
+sequencer waits: it begins once the last contribution of the record before
+has been issued, and it ends when record ``x`` starts its focus or its skip
+drains. While the sequencer waits, it takes pending requests in this order:
 
 1. a flush requested through ``CONTROL.flush``
 2. an apply, preceded by a flush when it changes the dwell enable
 3. the column compare of record ``x`` under the new working set, with its
    skip drain or order flush
-4. the focus of record ``x``
+4. the focus of record ``x``, once the store is full and the drain before it
+   has issued its last read
 
-A request that arrives after the boundary waits for the next one. In steady
-state the focus starts in the cycle after the boundary, but a stalled drain
-can hold it back for any time, and a flush or apply written in that gap must
-not change a compare that has already been made. When the engine is idle, a
-request is taken at once.
+A request that arrives once the skip drains of record ``x`` have begun waits
+for the next boundary, so that it can never change a compare that has
+already been made. When no record is waiting, the boundary lasts until one
+arrives, and a request is taken at once. In steady state the boundary is only
+a few cycles long, so the bench makes its mid-record apply well inside a
+record's 1,024 focus cycles.
 
 Record period
 ~~~~~~~~~~~~~
