@@ -1,0 +1,97 @@
+# Crimson-SAFT implementation flow
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_JSON ?= design.json
+WORK ?= build/flow
+VARIANT ?= base
+NUM_CORES ?= 8
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+PERIOD_PS := $(shell python3 -c 'import json; print(round(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"] * 1000))')
+ifeq ($(RTL),)
+  $(error no RTL files read from $(DESIGN_JSON))
+endif
+
+RESULTS := $(WORK)/results/ihp-sg13g2/saft/$(VARIANT)
+STAMPS := $(WORK)/stamps/$(VARIANT)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
+	SAFT_RTL="$(RTL)" SAFT_PERIOD_PS=$(PERIOD_PS)
+
+# Inputs of each stage
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL) flow/config.mk constraints/func.sdc constraints/saft.sdc
+FLOORPLAN_INPUTS := flow/setup.tcl flow/tracks.tcl flow/route.tcl flow/scan.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/pins.tcl flow/stitch.tcl flow/place.tcl
+CTS_INPUTS := flow/clock.tcl
+
+.PHONY: all synth floorplan place cts route final check timing clean ci FORCE
+all: place
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs, the stage before and the settings changes,
+# so that a new date alone reruns nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(RTL) $(PERIOD_PS) $(NUM_CORES)'; cat $(2) /dev/null; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$<)
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	$(call stamp,$(PLACE_INPUTS),$<)
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call stamp,$(CTS_INPUTS),$<)
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	$(call stamp,,$<)
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	$(call stamp,,$<)
+
+# Stages
+synth: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan | $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(STAMPS)/place | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts | $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route | $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+final: $(RESULTS)/6_final.odb
+$(RESULTS)/6_final.odb: $(STAMPS)/final | $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# Floorplan and scan targets on the placed design
+check: $(RESULTS)/3_place.odb
+	SAFT_ODB=$(RESULTS)/3_place.odb SAFT_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(WORK)/results/ihp-sg13g2/saft/$(VARIANT) $(WORK)/logs/ihp-sg13g2/saft/$(VARIANT) \
+		$(WORK)/reports/ihp-sg13g2/saft/$(VARIANT) $(WORK)/objects/ihp-sg13g2/saft/$(VARIANT) $(STAMPS)
+
+# Functional slack of a stage
+STAGE ?= 3_place
+timing: $(RESULTS)/$(STAGE).odb
+	$(ORFS) run RUN_SCRIPT=scripts/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(STAGE) SAFT_STAGE=$(STAGE) SAFT_LOOP='*u_loop/sum?\[* *u_loop/bank_write_data*'
+
+# Continuous integration: testbench, coverage and mutants, the flow through placement, the early
+# constraint checks on the placed database and the floorplan and scan targets
+CI_JOBS ?= 8
+ci:
+	signoff run signoff/saft.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(CI_JOBS)
+	$(MAKE) place
+	signoff run signoff/saft.toml --early $(RESULTS)/3_place.odb -j $(CI_JOBS)
+	$(MAKE) check

@@ -1,0 +1,68 @@
+# Crimson-SAFT on IHP SG13G2, for OpenROAD-flow-scripts
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = saft
+export DESIGN_NICKNAME = saft
+export VERILOG_FILES = $(SAFT_RTL)
+export SDC_FILE = constraints/func.sdc
+export SAFT_SDC = constraints/func.sdc
+export SAFT_TEST_FREE = 1
+export NUM_CORES ?= 8
+
+# Libraries
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SAFT_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SAFT_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SAFT_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SAFT_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SAFT_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# The RTL instantiates the scan clock gate sg13g2_slgcp_1, which the platform lists as dont-use.
+override DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = $(SAFT_PERIOD_PS)
+
+# Floorplan
+# Cells as synthesized, without synthesis buffers, plus the macros fill 52% of a 3.5:1 core.
+export PRE_FLOORPLAN_TCL = flow/setup.tcl
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.285714
+export MAKE_TRACKS = flow/tracks.tcl
+export FASTROUTE_TCL = flow/route.tcl
+export POST_FLOORPLAN_TCL = flow/scan.tcl
+export MACRO_PLACEMENT_TCL = flow/floorplan.tcl
+export SAFT_MACRO_HALO = 20
+export SAFT_IMAGE_CHANNEL = 500
+export SAFT_RECORD_CHANNEL = 200
+export TAPCELL_TCL = flow/rows.tcl
+export PDN_TCL = flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/place.tcl
+export SAFT_SYNC_FIRST = *stage_first*
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# Clock tree
+# The Liberty fanout limit of 8 binds the tree's leaves and root too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/clock.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,69 @@
+include = "signoff/saft.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/saft/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/saft/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/saft/base/6_final.gds"
+
+# Image banks, one per lane
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# Even and odd record banks
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# Warp tables
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan flops and chains are added in the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for muxed scan flops after synthesis and stitched into eight chains after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-flop reset synchronizers in each clock that they reach"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so that the tester drives every flop's reset directly"
+
+# Ring to core handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring/request"]
+reason = "the ring's request level enters clk through the core's two-flop request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring/request_write", "u_ring/request_address", "u_ring/request_data"]
+reason = "the access fields are held while request is high and are read only after the synchronized request"
+
+# Core to ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers/acknowledge"]
+reason = "the core's acknowledge level enters ring_clk through the node's two-flop acknowledge synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers/acknowledge_data"]
+reason = "the read value is held while acknowledge is high and is taken only after the synchronized acknowledge"
