@@ -95,3 +95,13 @@ ci:
 	$(MAKE) place
 	signoff run signoff/saft.toml --early $(RESULTS)/3_place.odb -j $(CI_JOBS)
 	$(MAKE) check
+
+# Four-state reset check of the RTL
+.PHONY: xcheck scan-check
+xcheck:
+	scripts/xcheck.sh
+
+# Scan shift through every chain of a netlist
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+scan-check:
+	scripts/scan_shift.sh $(SCAN_NETLIST)

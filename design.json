@@ -65,7 +65,8 @@
       "+test=stalls",
       "+test=order",
       "+test=edge",
-      "+test=apply"
+      "+test=apply",
+      "+test=review"
     ],
     "timescale": "1ns/1ps"
   },

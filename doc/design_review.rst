@@ -158,3 +158,56 @@ specification* or the reason for none, and the test or run that covers it.
      - No design change. Dwell at stride 1 with full-scale bins and weight
        255 saturates a pixel after 258 contributions.
      - extremes, dwell saturation of both signs
+   * - 16
+     - The host writes weight set A and ``CONTROL.apply`` during a focus, and
+       starts on set B before the boundary takes the apply. The boundary
+       copies the first words of B with the rest of A, a set the host never
+       wrote.
+     - medium
+     - The host writes no shadow register while ``CONTROL.apply`` reads 1.
+       The bit reads 1 from the write until the boundary takes the apply, and
+       an idle engine takes it at once.
+     - review, ``CONTROL`` read during a focus and after an apply on an idle
+       engine
+   * - 17
+     - Record 200 is being focused and record 201 is complete in a capture
+       slot when a flush is written. Taken at the next boundary, the flush
+       goes before 201, which then starts a blank window that no flush
+       drains unless the host knows to write another.
+     - medium
+     - A flush is made after every record whose last sample was accepted
+       before the request reached the core, and before any later record. The
+       sequencer counts the complete records that have not started their
+       focus (at most three) and the flush waits for that many. An apply
+       waits for a pending flush. ``CONTROL.flush`` reads 1 until the flush
+       is made.
+     - review, a flush with one record waiting and with three behind a
+       stalled drain, and backpressure, flush and apply written while
+       record 720 waits
+   * - 18
+     - ``rst_n`` is asserted just before a clock edge while the warp reads
+       the table or a ring write is made to it. The asynchronous assertion
+       moves the table macro's enable and address inputs inside their setup
+       and hold window and may upset a word, yet the tables were said to keep
+       their contents.
+     - medium
+     - Both warp tables are undefined after a core reset, and the host loads
+       them again with the pitch and the weights. A fix at the cause would
+       need a synchronously asserted reset for all logic that feeds the table
+       pins. The model marks every entry unknown at a core reset and refuses
+       a record or read that uses one.
+     - review, a core reset while a table write waits, then both tables
+       loaded again, and resets_core, tables loaded after each core reset
+   * - 19
+     - A ring write to the warp table waits in the core for the warp while
+       ``ring_rst_n`` is asserted for ten ring cycles. If the reset cleared
+       the held address and data, the core would write zero to the wrong
+       entry, and its late acknowledge would answer the first request after
+       the reset.
+     - medium
+     - No change was needed. The held address and data flops have no reset,
+       the core drops a table access that still waits when the request line
+       falls, and after its reset the node raises no request until it has
+       seen the acknowledge low.
+     - review, ring resets at six points of a waiting table write, each
+       followed by an access in the first ring cycle after the reset

@@ -90,7 +90,7 @@ synchronous to ``ring_clk``, and the two resets.
    * - ``ring_out_first``
      - out
      - 1
-     - First-word flag, passed through
+     - First-word flag, passed through, low when the word is not valid
    * - ``ring_out_data``
      - out
      - 16
@@ -274,15 +274,28 @@ contribution of the record before has been made, and it ends when the next
 record starts its focus or the drains that its column compare calls for.
 During the boundary the engine takes, in this order:
 
-1. a flush requested through ``CONTROL.flush``,
-2. an apply requested through ``CONTROL.apply``, with a flush first when it
-   changes the dwell enable,
+1. a flush requested through ``CONTROL.flush``, once it is due,
+2. an apply requested through ``CONTROL.apply``, unless a flush is still
+   pending, with a flush first when it changes the dwell enable,
 3. the column compare of the new record and any drain or flush it calls for.
 
 A record that follows a flush starts a blank window, so step 3 then makes no
 compare. When the engine is idle, a requested flush or apply is taken at once
-in the same order. A request written while a record is being focused is
+in the same order. An apply written while a record is being focused is
 therefore taken at the boundary of the next record.
+
+A flush is due once every record whose last sample was accepted before the
+request reached the core has been focused. It therefore falls between those
+records and any later one. For example, if record 200 is being focused and
+record 201 is already complete in a capture slot, a flush written then is made
+after the focus of 201 and the normal drain of column 185, and it drains the
+columns of 201 with the rest of the window. A record whose last sample is
+accepted while the ``CONTROL`` write is still on its way may fall on either
+side. A host that needs one order waits for the record's last sample before it
+writes the flush, or for ``CONTROL.flush`` to read 0 before it sends the
+record. A flush written while ``CONTROL.flush`` still reads 1 is merged with
+the pending one. An apply waits for a pending flush, so the two are always
+made in that order, even when the apply was written first.
 
 Dwell mode
 ~~~~~~~~~~
@@ -423,8 +436,16 @@ Registers
 Unused bits read 0. Every other address is unmapped. The shadow registers
 read back what was written. ``CONTROL.apply`` copies all shadow registers to
 the working set at the next record boundary (see Operation), or at once when
-the engine is idle, so that no record ever sees half an update. A warp-table write takes effect at once, so the host must write a
-table that no record in flight selects.
+the engine is idle, so that no record ever sees half an update. The copy
+takes the shadow registers as they are at that moment, so the host must not
+write a shadow register while ``CONTROL.apply`` reads 1. ``CONTROL.flush``
+reads 0 once the flush has handed its last column to the drain, and
+``STATUS.idle`` shows when the beats have all left.
+
+A warp-table write takes effect at once. The warp reads a record's table
+after the record's last sample has been accepted, so the host must not write
+a table that a record selects between that record's last sample and the end
+of its focus. A core reset leaves both tables undefined (see Resets).
 
 Where requests meet
 -------------------
@@ -448,9 +469,16 @@ Where requests meet
    * - register write during a record
      - the shadow register changes at once, the working set at the next
        boundary after an apply
+   * - shadow register write while ``CONTROL.apply`` reads 1
+     - not allowed, because the boundary would copy part of the new writes
+       with the set that was applied
+   * - flush and records already captured
+     - the flush is made after every record whose last sample was accepted
+       before the request reached the core, and before any later record
    * - apply and flush pending together
-     - the flush is made first
-   * - flush or apply written while a drain is stalled by ``img_ready``
+     - the flush is made first, and the apply waits while the flush waits
+       for its records
+   * - apply written while a drain is stalled by ``img_ready``
      - taken at the boundary of the next record, after that drain
    * - dwell on or off
      - takes effect at an apply, after a flush of the window
@@ -473,14 +501,21 @@ synchronizers.
      - 4 ``ring_clk`` cycles
      - Empties the capture slots, clears the window flags and the column
        history, resets every register to its reset value and ends any drain
-       in progress. The warp tables keep their contents. The ring node answers
-       core accesses with status 3 and clears a pending access and its read
-       buffer. ``rec_ready`` and ``img_valid`` stay low.
+       in progress. Both warp tables are undefined afterwards. The ring
+       node answers core accesses with status 3 and clears a pending access
+       and its read buffer. ``rec_ready`` and ``img_valid`` stay low.
    * - ``ring_rst_n``
      - 2 ``ring_clk`` cycles
-     - Resets the ring node only. ``ring_out_valid`` stays low, an access
-       that was already handed to the core may or may not complete, and
-       the core keeps running with the registers it holds.
+     - Resets the ring node only. ``ring_out_valid`` and ``ring_out_first``
+       stay low, an access that was already handed to the core may or may
+       not complete, and
+       the core keeps running with the registers it holds. The first access
+       after the reset is carried out as its own, whatever the core was
+       doing with the earlier one.
+
+After a core reset the host must write every warp-table entry that a record
+selects again before it sends that record's last sample, just as it must
+write the pitch and the weights again and apply them.
 
 The minimum length of ``rst_n`` covers the ring side's view of it: the core
 takes a new access only after it has seen the request line low since its own

@@ -322,8 +322,9 @@ sequencer waits: it begins once the last contribution of the record before
 has been issued, and it ends when record ``x`` starts its focus or its skip
 drains. While the sequencer waits, it takes pending requests in this order:
 
-1. a flush requested through ``CONTROL.flush``
-2. an apply, preceded by a flush when it changes the dwell enable
+1. a flush requested through ``CONTROL.flush``, once it is due
+2. an apply, unless a flush is pending, preceded by a flush when it changes
+   the dwell enable
 3. the column compare of record ``x`` under the new working set, with its
    skip drain or order flush
 4. the focus of record ``x``, once the store is full and the drain before it
@@ -335,6 +336,16 @@ already been made. When no record is waiting, the boundary lasts until one
 arrives, and a request is taken at once. In steady state the boundary is only
 a few cycles long, so the bench makes its mid-record apply well inside a
 record's 1,024 focus cycles.
+
+A flush has to come after every record that was complete when it was
+written, or a record already held in a capture slot would start a blank
+window that no later flush drains. The sequencer therefore counts the
+complete records that have not started their focus. There are at most three,
+two in the capture slots and one in the warp or the store, so two bits
+suffice. In the first cycle that a new flush request shows, the sequencer
+copies that count, and it counts it down at each focus start. The flush is
+due when the count is zero. An apply is held back while a flush is pending,
+so an apply never overtakes a flush that waits for records.
 
 Record period
 ~~~~~~~~~~~~~
@@ -424,12 +435,23 @@ Each domain has its own active-low reset, asserted asynchronously and released
 through a two-flop synchronizer (``u_core_reset``, ``u_ring_reset``). A third
 synchronizer (``u_core_reset_ring``) gives the ring node the core's reset in
 ``ring_clk``. A core reset alone empties the capture slots, clears the flags,
-column history and registers and ends any drain. The warp tables keep their
-contents. The ring node then answers core accesses with an error and clears
+column history and registers and ends any drain. The ring node then answers
+core accesses with an error and clears
 its pending request and read buffer, and it goes on doing so until its own
 view of the core reset is released, two ``ring_clk`` cycles after ``rst_n``
 rises. A ring reset alone resets only the node, and the core runs on with the
 registers it holds.
+
+A core reset leaves both warp tables undefined. ``rst_n`` is asserted
+asynchronously, so just before a clock edge it can move the table macro's
+enable and address inputs inside their setup and hold window while the warp
+reads the table or a ring write is made to it, and a word may be upset. A fix
+at the cause would need a synchronously asserted reset for the warp's table
+control and for the register access sequence, because every flop that feeds
+the table pins can be caught by the assertion. We leave the tables undefined
+instead, because the host has to write the pitch and the weights again and
+apply them after a core reset anyway. Reloading the 320 used entries takes
+about 0.1 ms on the ring.
 
 The minimum lengths are given in *Crimson-SAFT interface*, section Resets.
 The 4 ``ring_clk`` cycles of ``rst_n`` (16 core cycles) let the node clear its
@@ -438,6 +460,18 @@ core's acknowledge low before any new access can start. In case a request was
 already on its way when the reset came, the core takes a request only after it
 has seen the request line low since its reset ended. While a domain is in
 reset its ports accept nothing.
+
+The 2 ``ring_clk`` cycles of ``ring_rst_n`` need not outlast a table access,
+which can wait up to 160 core cycles. The node's request falls as soon as the
+reset is asserted, and the core sees it low within three core cycles, well
+inside one ring cycle. It then gives up an access that still waits for the
+table, or drops its acknowledge. The node's acknowledge synchronizer resets
+to 1, and after the release the node raises no request until it has seen the
+acknowledge low, so an acknowledge from before the reset is never taken as
+the answer to a new access. The access fields have no reset. The core
+captures them within three core cycles of the request rising, before the
+next ring edge can change them, so a ring reset never hands it cleared
+fields. The minimum is therefore set by the node's own reset synchronizer.
 
 The modes are ``func`` and ``shift``. Scan is full, with muxed scan flops and
 clock gates (``sg13g2_slgcp_1`` behind ``saft_clock_gate``) that take
@@ -645,8 +679,12 @@ Targets
 Verification
 ------------
 
-The reference model follows *Crimson-SAFT interface* at transaction level. The
-top-level testbench is self-checking. It compares each image beat and register
+The reference model follows *Crimson-SAFT interface* at transaction level. It
+focuses each record when its last sample arrives, so a flush written after
+that falls behind the record as the interface requires. At a core reset it
+marks every warp-table entry unknown and refuses a record or a read that
+would use one, so a case that leans on table contents across a reset cannot
+be generated. The top-level testbench is self-checking. It compares each image beat and register
 read with the model, and it is written from this specification and
 the interface, not from the RTL. Its runs:
 
@@ -672,8 +710,8 @@ the interface, not from the RTL. Its runs:
        packets cut short, and an access in the first cycle after each reset
    * - backpressure
      - ``img_ready`` held low at random and for longer than a record,
-       including at a drain's last beat and during a skip drain with flush and
-       apply requests written
+       including at a drain's last beat, with flush and apply requests written
+       behind a stalled drain and an apply written during a stalled skip drain
    * - order
      - a skip of 2, a skip of more than 32, a repeat, a step back, and the
        column wrapping from 32,767 to 0
@@ -686,6 +724,13 @@ the interface, not from the RTL. Its runs:
    * - apply
      - an apply in mid-record, apply and flush together, a dwell change
        together with a step back, and warp table writes between records
+   * - review
+     - a ring reset of ten ring cycles at six points of a table write that
+       waits for the warp, each followed by a write in the first cycle after
+       the reset, ``CONTROL.apply`` read while pending and after an apply
+       on an idle engine, a flush with one record waiting and with three
+       waiting behind a stalled drain, and a core reset while a table write
+       waits, after which both tables are loaded again
 
 Besides the testbench, a scan shift simulation runs through every chain, and a
 short four-state simulation checks that no control output is unknown after

@@ -10,7 +10,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from saft_model import (ADDRESS_CONTROL, ADDRESS_DWELL, ADDRESS_ID, ADDRESS_PITCH, ADDRESS_STATUS,  # noqa: E402
-                        ADDRESS_TABLE, ADDRESS_WEIGHT, BINS, SAMPLES, Engine)
+                        ADDRESS_TABLE, ADDRESS_WEIGHT, BINS, KIND_NORMAL, SAMPLES, Engine)
 
 COMMAND = "python3 model/make_cases.py"
 OUTPUT = "tests/cases"
@@ -40,11 +40,17 @@ FIRST_RING_WRITE = 0x15
 CHECK_FIRST_RECORD = 0x16
 READ_EITHER = 0x17
 PRINT = 0x18
+SCAN_MODE = 0x20
+READ_ONCE = 0x21
 
 CONFIG_RECORD_GAP = 0
 CONFIG_IMAGE_READY = 1
 CONFIG_RING_GAP = 2
 CONFIG_SEED = 3
+
+# Ring answers, for READ_ONCE
+STATUS_DONE = 1
+STATUS_BUSY = 2
 
 # Bench clocks: the ring clock runs at 4.01 core periods
 RING_PERIOD_NS = 40.1
@@ -339,6 +345,14 @@ def mid_traffic(case, columns, gap=10, ready=80):
     return segments
 
 
+def cut_short(case, column):
+    # The tables are unknown after a core reset, so the record sent at once is cut short by the next header
+    beats = Case.record_beats(column, 0, lamb_record(case.rng, column))[:100]
+    case.send_beats(beats)
+    for first, data in beats:
+        case.model.stream(first, data)
+
+
 def resets_core():
     case = Case("resets_core", 13, "Core reset in mid-traffic, first access after it, errors during it.")
     standard_setup(case)
@@ -348,10 +362,12 @@ def resets_core():
     case.wait_sent(segments[2], 200)
     case.config(CONFIG_RECORD_GAP, 0)
     case.core_reset_now()
-    case.record(60, 0, lamb_record(case.rng, 60))
+    cut_short(case, 60)
     case.model.write(ADDRESS_PITCH, 0x21)
     case.command(FIRST_RING_WRITE, ADDRESS_PITCH, 0x21)
     case.command(CHECK_FIRST_RECORD)
+    case.load_table(0, realistic_table(0))
+    case.record(60, 0, lamb_record(case.rng, 60))
     case.wait_idle()
     case.read(ADDRESS_PITCH)
     case.read(ADDRESS_WEIGHT + 5)
@@ -370,6 +386,7 @@ def resets_core():
     case.command(WAIT_RESET)
     case.read(ADDRESS_PITCH)
     case.read(ADDRESS_CONTROL)
+    case.load_table(0, realistic_table(0))
 
     # both resets together at their minimum lengths, in mid-traffic
     case.set_weights(hann_weights())
@@ -380,10 +397,12 @@ def resets_core():
     case.wait_sent(segments[1], 300)
     case.command(WAIT_CYCLES, 0, 37)
     case.core_reset_now(CORE_RESET_MINIMUM, RING_RESET_MINIMUM)
-    case.record(80, 0, lamb_record(case.rng, 80))
+    cut_short(case, 80)
     case.model.write(ADDRESS_PITCH, 0x44)
     case.command(FIRST_RING_WRITE, ADDRESS_PITCH, 0x44)
     case.command(CHECK_FIRST_RECORD)
+    case.load_table(0, realistic_table(0))
+    case.record(80, 0, lamb_record(case.rng, 80))
     case.wait_idle()
     case.read(ADDRESS_PITCH)
 
@@ -396,6 +415,7 @@ def resets_core():
     case.core_reset_now(3000.0)
     case.command(WAIT_RESET)
     case.config(CONFIG_IMAGE_READY, 100)
+    case.load_table(0, realistic_table(0))
 
     # the engine works normally afterwards
     case.set_weights(hann_weights())
@@ -507,7 +527,8 @@ def resets_ring():
 
 
 def backpressure(seed, ready, name):
-    case = Case(name, seed, "Random image stalls, long stalls, a stall at a drain's last beat, record gaps.")
+    case = Case(name, seed, "Random image stalls, long stalls, a stall at a drain's last beat, record gaps, "
+                "apply and flush written behind a stalled drain.")
     standard_setup(case)
     case.config(CONFIG_RECORD_GAP, 30)
     case.config(CONFIG_IMAGE_READY, ready)
@@ -526,6 +547,51 @@ def backpressure(seed, ready, name):
     for column in range(716, 719):
         case.record(column, 0, lamb_record(case.rng, column))
     case.wait_idle()
+
+    # apply and flush written while the drain after record 719 is stalled: made after record 720, which is
+    # already complete and waiting
+    case.set_weights(distinct_weights())
+    case.write(ADDRESS_PITCH, 0x44)
+    case.record(719, 0, lamb_record(case.rng, 719))
+    case.command(STALL_IMAGE, case.section_index(len(case.model.beats) - 45), 3000)
+    waiting = Case.record_beats(720, 0, lamb_record(case.rng, 720))
+    segment = case.send_beats(waiting)
+    for first, data in waiting:
+        case.model.stream(first, data)
+    case.wait_sent(segment)
+    case.command(WAIT_CYCLES, 0, 1500)
+    case.write(ADDRESS_CONTROL, 3)
+    case.wait_idle()
+
+    # an apply written during the stalled skip drain of record 730 waits for the boundary after it
+    case.set_weights(hann_weights())
+    case.write(ADDRESS_PITCH, 0x38)
+    case.record(721, 0, lamb_record(case.rng, 721))
+    skip_start = len(case.model.beats)
+    segment = case.record(730, 0, lamb_record(case.rng, 730))
+    assert case.model.beats[skip_start][0] >> 16 == 1
+    case.command(STALL_IMAGE, case.section_index(skip_start + 10), 3000)
+    case.wait_sent(segment)
+    case.command(WAIT_CYCLES, 0, 1500)
+    case.apply()
+    case.wait_idle()
+    case.record(731, 0, lamb_record(case.rng, 731))
+    case.wait_idle()
+
+    # an apply alone written while the drain after record 732 is stalled: made before record 733
+    case.set_weights(distinct_weights())
+    case.write(ADDRESS_PITCH, 0x44)
+    case.record(732, 0, lamb_record(case.rng, 732))
+    case.command(STALL_IMAGE, case.section_index(len(case.model.beats) - 45), 3000)
+    waiting = Case.record_beats(733, 0, lamb_record(case.rng, 733))
+    segment = case.send_beats(waiting)
+    case.wait_sent(segment)
+    case.command(WAIT_CYCLES, 0, 1500)
+    case.apply()
+    for first, data in waiting:
+        case.model.stream(first, data)
+    case.wait_idle()
+
     case.write(ADDRESS_CONTROL, 2)
     case.wait_idle()
     case.end()
@@ -608,6 +674,14 @@ def edge():
     case.read(ADDRESS_TABLE + 255)
     case.read(ADDRESS_TABLE + 511)
 
+    # a read buffer filled after a busy answer outlasts a write to another address
+    case.command(READ_ONCE, STATUS_BUSY << 20 | ADDRESS_PITCH)
+    case.command(WAIT_CYCLES, 0, 200)
+    case.write(ADDRESS_WEIGHT + 7, 0x01020304)
+    case.command(WAIT_CYCLES, 0, 200)
+    case.command(READ_ONCE, STATUS_DONE << 20 | ADDRESS_PITCH, case.model.read(ADDRESS_PITCH))
+    case.read(ADDRESS_WEIGHT + 7)
+
     # extreme table: source 511, fraction 127, gain -1 and full scale, others random
     rng = case.rng
     table = [table_entry(int(rng.integers(0, 512)), int(rng.integers(0, 128)), int(rng.integers(0, 65536)))
@@ -679,6 +753,20 @@ def edge():
     case.write(ADDRESS_CONTROL, 2)
     case.wait_idle()
     case.read(ADDRESS_STATUS)
+
+    # scan_mode from the end of a record's capture into its focus: the banks take none of its pixel writes,
+    # so the column at offset -16 drains as the bank last held it, and a core reset then drops the rest
+    segment = case.send_beats(Case.record_beats(507, 0, lamb_record(rng, 507)))
+    case.wait_sent(segment)
+    case.command(SCAN_MODE, 0, 1)
+    case.command(WAIT_CYCLES, 0, 600)
+    case.command(SCAN_MODE, 0, 0)
+    case.model.emit_column(507 - 16, KIND_NORMAL)
+    case.wait_idle()
+    case.core_reset_now()
+    case.command(WAIT_RESET)
+    case.read(ADDRESS_ID)
+    case.read(ADDRESS_STATUS)
     case.end()
     return case
 
@@ -726,10 +814,95 @@ def apply_case():
     return case
 
 
+def review():
+    case = Case("review", 19, "Ring reset during a waiting table write, pending apply, flush order, table reload.")
+    standard_setup(case, tables=(0, 1))
+    case.config(CONFIG_RING_GAP, 0)
+    case.config(CONFIG_RECORD_GAP, 0)
+    case.config(CONFIG_IMAGE_READY, 100)
+    spare = realistic_table(1)
+
+    # ring reset of ten ring cycles while a table write waits for the warp, then a write at once
+    entry = ADDRESS_TABLE + 256 + 37
+    column = 500
+    for offset in (150.0, 330.0, 610.0, 950.0, 1370.0, 2200.0):
+        case.write(entry, 0x1111)
+        segment = case.record(column, 0, lamb_record(case.rng, column))
+        case.wait_sent(segment)
+        case.arm_reset(1, offset, 10 * RING_PERIOD_NS)
+        case.command(WRITE_ANY, entry, 0x2222)
+        case.command(WAIT_RESET, 1)
+        case.model.write(entry + 1, 0x3300 + column)
+        case.command(FIRST_RING_WRITE, entry + 1, 0x3300 + column)
+        case.command(READ_EITHER, entry, 0x2222 << 16 | 0x1111)
+        case.read(entry + 1)
+        case.wait_idle()
+        column += 1
+    case.write(entry, spare[37])
+    case.write(entry + 1, spare[38])
+
+    # an apply on an idle engine is taken at once
+    case.write(ADDRESS_PITCH, 0x3C)
+    case.apply()
+    case.model.settle()
+    case.read(ADDRESS_CONTROL)
+
+    # an apply written during a focus reads 1 until the boundary
+    segment = case.record(column, 1, lamb_record(case.rng, column))
+    case.wait_sent(segment)
+    case.command(WAIT_CYCLES, 0, 300)
+    case.set_weights(distinct_weights(), range(4))
+    case.apply()
+    case.read(ADDRESS_CONTROL)
+    case.wait_idle()
+    case.read(ADDRESS_CONTROL)
+    column += 1
+
+    # flush while the next record waits in a capture slot
+    case.record(column, 0, lamb_record(case.rng, column))
+    segment = case.record(column + 1, 1, lamb_record(case.rng, column + 1))
+    case.wait_sent(segment)
+    case.write(ADDRESS_CONTROL, 2)
+    case.read(ADDRESS_CONTROL)
+    case.record(column + 2, 0, lamb_record(case.rng, column + 2))
+    case.wait_idle()
+    case.read(ADDRESS_CONTROL)
+    column += 3
+
+    # flush with three records waiting behind a stalled drain
+    case.record(column, 0, lamb_record(case.rng, column))
+    case.command(STALL_IMAGE, case.section_index(len(case.model.beats) - 65), 4000)
+    for i in range(1, 4):
+        segment = case.record(column + i, 0, lamb_record(case.rng, column + i))
+    case.wait_sent(segment)
+    case.write(ADDRESS_CONTROL, 2)
+    case.read(ADDRESS_CONTROL)
+    case.record(column + 4, 0, lamb_record(case.rng, column + 4))
+    case.wait_idle()
+    case.read(ADDRESS_CONTROL)
+    column += 5
+
+    # core reset while a table write waits for the warp: both tables are reloaded
+    segment = case.record(column, 0, lamb_record(case.rng, column))
+    case.wait_sent(segment)
+    case.arm_reset(0, 300.0, CORE_RESET_MINIMUM)
+    case.command(WRITE_ANY, ADDRESS_TABLE + 37, 0x4444)
+    case.command(WAIT_RESET)
+    case.model.reset()
+    standard_setup(case, tables=(0, 1))
+    for column in range(540, 544):
+        case.record(column, column % 2, lamb_record(case.rng, column))
+    case.wait_idle()
+    case.write(ADDRESS_CONTROL, 2)
+    case.wait_idle()
+    case.end()
+    return case
+
+
 def main():
     os.makedirs(OUTPUT, exist_ok=True)
     cases = [workload(), loop(), resets_core(), resets_sweep(), resets_ring(),
-             backpressure(21, 50, "backpressure"), backpressure(22, 15, "stalls"), order(), edge(), apply_case()]
+             backpressure(21, 50, "backpressure"), backpressure(22, 15, "stalls"), order(), edge(), apply_case(), review()]
     readme = ["Testbench cases", "",
               f"Every file here is generated by `{COMMAND}` from the project root, from the reference",
               "model in model/saft_model.py. Do not edit them by hand; change the generator and run it again.",

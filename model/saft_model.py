@@ -69,7 +69,6 @@ class Engine:
     """Turns record beats, register accesses and sync points into image beats."""
 
     def __init__(self):
-        self.tables = [[None] * 256 for _ in range(2)]
         self.beats = []
         self.sections = []
         self.bin_hits = set()
@@ -81,6 +80,8 @@ class Engine:
     def reset(self, first=False):
         if not first:
             self.sections.append(len(self.beats))
+        # A core reset may upset the table macro, so every entry is unknown until the host writes it again
+        self.tables = [[None] * 256 for _ in range(2)]
         self.shadow_pitch = 0
         self.shadow_dwell = 0
         self.shadow_weights = [0] * 32
@@ -163,6 +164,8 @@ class Engine:
         self.take_pending()
 
     def take_pending(self):
+        # Called before the next record is focused. Every record already received has been focused, so a flush
+        # falls behind all of them, and an apply never passes a pending flush.
         if self.flush_pending:
             self.flush()
             self.flush_pending = False

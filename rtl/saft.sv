@@ -76,6 +76,7 @@ module saft #(
   logic [8:0]  odd_address;
   logic [15:0] even_data;
   logic [15:0] odd_data;
+  logic        record_complete;
   logic        malformed_event;
   logic        capture_empty;
 
@@ -97,6 +98,7 @@ module saft #(
     .odd_address     (odd_address),
     .even_data       (even_data),
     .odd_data        (odd_data),
+    .record_complete (record_complete),
     .malformed_event (malformed_event),
     .capture_empty   (capture_empty)
   );
@@ -204,6 +206,7 @@ module saft #(
     .warp_column         (warp_column),
     .warp_idle           (warp_idle),
     .capture_empty       (capture_empty),
+    .record_complete     (record_complete),
     .pitch               (pitch),
     .weights             (weights),
     .dwell_enable        (dwell_enable),

@@ -27,6 +27,7 @@ module saft_capture (
   output logic [15:0] even_data,
   output logic [15:0] odd_data,
 
+  output logic        record_complete,
   output logic        malformed_event,
   output logic        capture_empty
 );
@@ -90,6 +91,7 @@ module saft_capture (
     if (!rst_n) begin
       receiving <= 1'b0;
       sample_count <= 9'd0;
+      record_complete <= 1'b0;
       malformed_event <= 1'b0;
     end else begin
       if (accept_header) begin
@@ -101,6 +103,7 @@ module saft_capture (
       if (accept_sample) begin
         sample_count <= sample_count + 9'd1;
       end
+      record_complete <= complete;
       malformed_event <= accept & (rec_first ? receiving : ~receiving);
     end
   end

@@ -1,7 +1,8 @@
 // Focus sequencer. Between records it makes a pending flush or apply and the column-order checks, handing the drain
 // one column at a time, and then it issues the warped record's 1,024 contributions to the lanes, column offset by
 // column offset. It keeps the slot flags and the last focused column, and raises warp_go so that the next warp writes
-// its first bin just after the focus has read the store for the last time.
+// its first bin just after the focus has read the store for the last time. A flush waits for the records that were
+// complete when it was requested, and an apply waits for a pending flush.
 module saft_sequencer #(
   parameter int LANES = 4
 ) (
@@ -13,6 +14,7 @@ module saft_sequencer #(
   input  logic [14:0]      warp_column,
   input  logic             warp_idle,
   input  logic             capture_empty,
+  input  logic             record_complete,
   input  logic [7:0]       pitch,
   input  logic [255:0]     weights,
   input  logic             dwell_enable,
@@ -115,17 +117,53 @@ module saft_sequencer #(
   assign skip = step != 15'd0 && !step[14];
   assign skip_columns = step > 15'd32 ? 6'd32 : 6'(step - 15'd1);
 
+  // Records owed by a flush
+  // Complete records that have not started their focus are counted, at most three (two capture slots and the
+  // store or the warp). A new flush request takes that count and is due once those records have started.
+  logic       start_focus;
+  logic [1:0] records_waiting;
+  logic [1:0] records_owed;
+  logic [1:0] flush_owed;
+  logic       flush_counted;
+  logic       flush_due;
+
+  assign records_owed = records_waiting + 2'(record_complete) - 2'(start_focus);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      records_waiting <= '0;
+    else
+      records_waiting <= records_owed;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_counted <= 1'b0;
+      flush_owed <= '0;
+    end else if (!flush_pending || flush_done) begin
+      flush_counted <= 1'b0;
+    end else if (!flush_counted) begin
+      flush_counted <= 1'b1;
+      flush_owed <= records_owed;
+    end else if (start_focus && flush_owed != 2'd0) begin
+      flush_owed <= flush_owed - 2'd1;
+    end
+  end
+
+  assign flush_due = flush_pending && flush_counted && flush_owed == 2'd0;
+
   // Requests between records
   logic dwell_change;
+  logic apply_due;
   logic requests;
   logic drain_free;
-  logic start_focus;
   logic scan_end;
 
   assign dwell_change = shadow_dwell_enable != dwell_enable;
   assign drain_free = !drain_request && !drain_reading;
   // Once the skip drains of a record have begun, its boundary is past, and later requests wait for the next one.
-  assign requests = !order_checked && (flush_pending || apply_pending);
+  assign apply_due = apply_pending && !flush_pending;
+  assign requests = !order_checked && (flush_due || apply_due);
   assign start_focus = phase == READY && !requests && store_full && in_order && drain_free;
   assign scan_end = phase == SCAN && !drain_request && scan_left == 6'd0;
 
@@ -199,18 +237,18 @@ module saft_sequencer #(
 
       case (phase)
         READY: begin
-          if (!order_checked && (flush_pending || (apply_pending && dwell_change))) begin
+          if (!order_checked && (flush_due || (apply_due && dwell_change))) begin
             phase <= SCAN;
-            scan_reason <= flush_pending ? FLUSH_COMMAND : FLUSH_DWELL;
+            scan_reason <= reason_t'(flush_due ? FLUSH_COMMAND : FLUSH_DWELL);
             scan_column <= last_column - 15'd15;
             scan_left <= 6'd32;
-          end else if (!order_checked && apply_pending) begin
+          end else if (!order_checked && apply_due) begin
             apply_take <= 1'b1;
             phase <= PREPARE;
             prepare_left <= SETTLE_CYCLES;
           end else if (store_full && !in_order) begin
             phase <= SCAN;
-            scan_reason <= skip ? SKIP : FLUSH_ORDER;
+            scan_reason <= reason_t'(skip ? SKIP : FLUSH_ORDER);
             scan_column <= last_column - 15'd15;
             scan_left <= skip ? skip_columns : 6'd32;
             order_event <= !skip;

@@ -25,6 +25,8 @@ module saft_tb;
   localparam logic [7:0] FIRST_RING_WRITE = 8'h15;
   localparam logic [7:0] CHECK_FIRST_RECORD = 8'h16;
   localparam logic [7:0] READ_EITHER = 8'h17;
+  localparam logic [7:0] SCAN_MODE = 8'h20;
+  localparam logic [7:0] READ_ONCE = 8'h21;
 
   localparam logic [2:0] NODE = 3'd2;
   localparam logic [1:0] STATUS_REQUEST = 2'd0;
@@ -33,6 +35,10 @@ module saft_tb;
   localparam logic [1:0] STATUS_ERROR = 2'd3;
 
   localparam int RECORD_CYCLES_LIMIT = 1200;
+
+  // Planned period: the store is busy for 1,184 cycles a record, and the hand-overs cost a cycle or two
+  localparam int RECORD_CYCLES_PLANNED = 1190;
+
   localparam real WATCHDOG_NS = 4.0e6;
   localparam real NEVER = 1.0e18;
 
@@ -373,6 +379,7 @@ module saft_tb;
     if (ring_judged) begin
       if (!ring_rst_n || ring_edges_since_ring_rise <= 2) begin
         if (ring_out_valid !== 1'b0) fail($sformatf("ring_out_valid is high in ring reset (%0d edges after release)", ring_edges_since_ring_rise));
+        if (ring_out_first !== 1'b0) fail($sformatf("ring_out_first is high in ring reset (%0d edges after release)", ring_edges_since_ring_rise));
       end else if (ring_edges_since_ring_rise >= 3) begin
         node = in_at_edge_data[15:13];
         status = in_at_edge_data[11:10];
@@ -468,6 +475,7 @@ module saft_tb;
   // Full accesses: a busy answer is repeated
   logic [1:0] access_status;
   logic [31:0] access_value;
+  int access_tries;
 
   task automatic ring_access(input bit write, input logic [9:0] address, input logic [31:0] value);
     int tries;
@@ -475,6 +483,7 @@ module saft_tb;
     forever begin
       ring_packet(header_word(write, address), value[15:0], value[31:16]);
       tries++;
+      access_tries = tries;
       access_status = (packet_echoes == 3) ? packet_out[0][11:10] : STATUS_REQUEST;
       access_value = {packet_out[2], packet_out[1]};
       if (packet_echoes != 3) begin
@@ -530,7 +539,12 @@ module saft_tb;
     polls = 0;
     forever begin
       ring_access(1'b0, 10'h002, 32'd0);
-      if (access_status == STATUS_DONE && access_value[8]) break;
+      // A value fetched after a busy answer is younger than that answer, and an idle engine sends no more beats
+      if (access_status == STATUS_DONE && access_value[8]) begin
+        if (access_tries > 1 && section_received != expected_beats)
+          fail($sformatf("STATUS.idle read with %0d image beats of section %0d still to come", expected_beats - section_received, section));
+        break;
+      end
       if (access_status != STATUS_DONE) begin
         expect_status(STATUS_DONE, "STATUS read", 10'h002);
         return;
@@ -562,6 +576,7 @@ module saft_tb;
     $display("FIGURE workload_to_ns %0d", longint'(header_time[header_count - 1]));
     if (intervals < 2) fail($sformatf("only %0d steady-state record intervals", intervals));
     if (longest > longint'(RECORD_CYCLES_LIMIT)) fail($sformatf("record interval of %0d cycles over the limit of %0d", longest, RECORD_CYCLES_LIMIT));
+    else if (longest > longint'(RECORD_CYCLES_PLANNED)) fail($sformatf("record interval of %0d cycles over the planned %0d", longest, RECORD_CYCLES_PLANNED));
   endtask
 
   task automatic reset_now(input bit core, input bit ring, input real core_length, input real ring_length);
@@ -685,6 +700,17 @@ module saft_tb;
           expect_status(STATUS_DONE, "read", argument[9:0]);
           if (access_status == STATUS_DONE && access_value !== {16'd0, value[15:0]} && access_value !== {16'd0, value[31:16]})
             fail($sformatf("read of %h gave %h, expected %h or %h", argument[9:0], access_value, value[15:0], value[31:16]));
+        end
+        READ_ONCE: begin
+          ring_packet(header_word(1'b0, argument[9:0]), 16'h0000, 16'h0000);
+          if (packet_echoes != 3 || packet_out[0][11:10] !== argument[21:20])
+            fail($sformatf("single read of %h answered %h (%0d words back), expected status %0d", argument[9:0], packet_out[0], packet_echoes, argument[21:20]));
+          else if (argument[21:20] == STATUS_DONE && {packet_out[2], packet_out[1]} !== value)
+            fail($sformatf("single read of %h gave %h, expected %h", argument[9:0], {packet_out[2], packet_out[1]}, value));
+        end
+        SCAN_MODE: begin
+          @(negedge clk);
+          scan_mode = value[0];
         end
         WRITE_ANY: begin
           ring_packet(header_word(1'b1, argument[9:0]), value[15:0], value[31:16]);

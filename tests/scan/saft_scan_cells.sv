@@ -1,0 +1,19 @@
+// Clock gate sg13g2_slgcp_1 for the scan simulation, which the Liberty models leave out
+
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK)
+      enable = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
