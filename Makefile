@@ -72,7 +72,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route | $(RESULTS)/4_cts.odb
 
 final: $(RESULTS)/6_final.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/final | $(RESULTS)/5_route.odb
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 
 # Floorplan and scan targets on the placed design
 check: $(RESULTS)/3_place.odb
