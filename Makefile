@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 # Inputs of each stage
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL) flow/config.mk constraints/func.sdc constraints/saft.sdc
 FLOORPLAN_INPUTS := flow/setup.tcl flow/tracks.tcl flow/route.tcl flow/scan.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/pins.tcl flow/stitch.tcl flow/place.tcl
+PLACE_INPUTS := flow/pins.tcl flow/global_place.tcl flow/stitch.tcl flow/ties.tcl flow/place.tcl
 CTS_INPUTS := flow/clock.tcl
 
 .PHONY: all synth floorplan place cts route final check timing clean ci FORCE

@@ -49,11 +49,15 @@ export PDN_TCL = flow/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/place.tcl
 export SAFT_SYNC_FIRST = *stage_first*
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 0.05
+# Repairs leave room for the routed wires: the first routed run missed the SRAM pins' 0.595 ns slew
+# and 64 fF load limits by up to 19% and fast-corner hold at an SRAM address by 31 ps.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export HOLD_SLACK_MARGIN = 0.15
 
 # Clock tree
 # The Liberty fanout limit of 8 binds the tree's leaves and root too.
