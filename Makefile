@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS := flow/setup.tcl flow/tracks.tcl flow/route.tcl flow/scan.tcl 
 PLACE_INPUTS := flow/pins.tcl flow/global_place.tcl flow/stitch.tcl flow/ties.tcl flow/place.tcl
 CTS_INPUTS := flow/clock.tcl
 
-.PHONY: all synth floorplan place cts route final check timing clean ci FORCE
+.PHONY: all synth floorplan place cts route final check timing clean ci views signoff FORCE
 all: place
 
 # Content stamps
@@ -105,3 +105,30 @@ xcheck:
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 scan-check:
 	scripts/scan_shift.sh $(SCAN_NETLIST)
+
+# Hand-off views
+# Each Liberty view is written in a session with its corner alone, since with both loaded the fast
+# view takes the slow corner's clock-to-output times.
+VIEWS := $(WORK)/views
+views: $(RESULTS)/6_final.odb
+	mkdir -p $(VIEWS)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/saft_slow.lib $(RESULTS)/saft_fast.lib $(RESULTS)/saft.lef $(VIEWS)/
+	cp $(RESULTS)/6_final.gds $(VIEWS)/saft.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/saft.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/saft.spef
+	$(ORFS) run RUN_SCRIPT=scripts/write_sdc.tcl RUN_LOG_NAME_STEM=views_func SAFT_MODE=func SAFT_VIEWS=$(abspath $(VIEWS))
+	$(ORFS) run RUN_SCRIPT=scripts/write_sdc.tcl RUN_LOG_NAME_STEM=views_shift SAFT_MODE=shift SAFT_VIEWS=$(abspath $(VIEWS))
+	ls -l $(VIEWS)
+
+# Everything from a clean checkout to GDS, the hand-off views, the project's own checks and the
+# whole sign-off run
+signoff: views
+	status=0; \
+	$(MAKE) check || status=1; \
+	$(MAKE) timing STAGE=6_final || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan-check || status=1; \
+	signoff run signoff/saft.toml -j $(CI_JOBS) || status=1; \
+	exit $$status

@@ -13,6 +13,8 @@ if {![string match 3_* $::env(SAFT_STAGE)]} {
 read_sdc $::env(SAFT_SDC)
 if {[string match {[34]_*} $::env(SAFT_STAGE)]} {
   estimate_parasitics -placement
+} elseif {[file exists $::env(RESULTS_DIR)/$::env(SAFT_STAGE).spef]} {
+  read_spef $::env(RESULTS_DIR)/$::env(SAFT_STAGE).spef
 } else {
   estimate_parasitics -global_routing
 }
