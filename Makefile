@@ -132,3 +132,8 @@ signoff: views
 	$(MAKE) scan-check || status=1; \
 	signoff run signoff/saft.toml -j $(CI_JOBS) || status=1; \
 	exit $$status
+
+# Hold slack at every SRAM input, by corner
+CORNER ?= slow
+macro-hold: $(RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=scripts/macro_hold.tcl RUN_LOG_NAME_STEM=macro_hold_$(CORNER) SAFT_CORNER=$(CORNER)
