@@ -22,7 +22,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL) flow/config.mk constraints/func.sdc constraints/saft.sdc
 FLOORPLAN_INPUTS := flow/setup.tcl flow/tracks.tcl flow/route.tcl flow/scan.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pins.tcl flow/global_place.tcl flow/stitch.tcl flow/ties.tcl flow/place.tcl
-CTS_INPUTS := flow/clock.tcl
+CTS_INPUTS := flow/trunk.tcl flow/clock.tcl flow/balance.tcl
+ROUTE_INPUTS := flow/eco.tcl flow/extract.tcl
 
 .PHONY: all synth floorplan place cts route final check timing clean ci views signoff FORCE
 all: place
@@ -45,7 +46,7 @@ $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call stamp,$(CTS_INPUTS),$<)
 $(STAMPS)/route: $(STAMPS)/cts FORCE
-	$(call stamp,,$<)
+	$(call stamp,$(ROUTE_INPUTS),$<)
 $(STAMPS)/final: $(STAMPS)/route FORCE
 	$(call stamp,,$<)
 

@@ -549,11 +549,25 @@ freeze from the measured cell area.
    * - cells, planning estimate
      - 0.50 mm2
    * - cells at first synthesis
-     - to be measured
+     - 0.506 mm2 in 27,862 cells, without 1,646 synthesis buffers
    * - core at 52% utilization
-     - (1.313 + 0.50) / 0.52 = 3.49 mm2
+     - (1.313 + 0.506) / 0.52 = 3.50 mm2
    * - core at 3.5:1
-     - about 3,490 x 1,000 um
+     - 3,497.8 x 997.9 um as built
+
+The first synthesis (commit ``473834d``, repeated at ``cc2aabd`` with the same
+RTL) gave 29,515 cells: 7 macros, 1,646 buffers that the floorplan step
+removes before it sizes the core, and 27,862 logic cells and flops in
+0.506 mm2. That is 13% below the planning figure of 32,000 cells, but the
+placed design holds more cells than it synthesizes to. Scan flops replace
+the flops one for one, while placement repair, the clock tree and hold repair
+add buffers. The IHP Liberty fanout limit of 8 is the main reason, since every
+net with more than eight loads is buffered. In the first routed run these
+came to 4,849 repair buffers, 1,934 clock buffers and 503 hold buffers. The
+same run also held 6,778 tie cells, one for each flop without a reset, because
+every IHP flop has a reset pin. Sharing a tie among up to eight neighbouring
+loads brings that to about 1,070. No logic was added or removed to reach a
+size.
 
 Each 0.1 mm2 of cells above the estimate adds 0.19 mm2 of core, about 95 um in
 width and 27 um in height. The sizes fit as follows. Along the south edge the
@@ -581,6 +595,55 @@ clock pins are balanced with the flops that capture their read data.
 ``ring_clk`` drives only the ring node and its synchronizers in the centre
 channel, so its tree is small. The uncertainty is 0.3 ns for setup and
 0.05 ns for hold on both clocks.
+
+The flow places the trunk itself before the tree builder runs. A buffer next
+to the ``clk`` pin starts a stem that runs north to the centre line of the
+core and along it to the middle of the core. There the trunk splits east and
+west, and after four levels of binary split it ends in 16 taps about 219 um
+apart. Every path from the middle to a tap has the same length and the same
+buffers (``sg13g2_buf_16``, with at most 450 um of wire between two), which
+makes 35 buffers in all. Each sink of ``clk`` (flops, clock gate inputs and
+SRAM clock pins) is moved to the nearest tap. The tree builder then builds a
+local tree below each tap and behind each of the 172 clock gates, in clusters
+of 8 and with 100 um between buffers, so that no clock net has more than
+eight loads. ``ring_clk`` keeps the tree builder's own small tree.
+
+The tree builder balances each local tree on its own and not against the
+trees behind the clock gates. Left at that, the register arrivals spread over
+1.16 ns at slow, and the record banks and the warp table were clocked 1.1 ns
+before their capture flops. We therefore walk the tree from the pin after it
+is built and add an ``sg13g2_buf_16`` (about 0.1 ns at slow) wherever
+everything below a net arrives earlier than the latest register by more than 0.6 of that. A flop or
+SRAM clock pin that shares a net with later branches gets a buffer of its
+own. This also brings each SRAM clock pin to the arrival of the flops that
+capture its read data. The figures below come from a trial run of the clock
+tree stage on the placed database of commit ``cc2aabd``, after the post-tree
+repair and with parasitics estimated from placement. The stock tree builder
+gave a register spread of 0.47 ns on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - ``clk`` arrival at the registers
+     - 2.78 to 2.91 ns
+     - 1.25 to 1.36 ns
+   * - SRAM clock pin against its capture flops
+     - -0.01 to +0.05 ns
+     - -0.03 to +0.03 ns
+   * - setup WNS, pixel loop
+     - +1.02 ns, +1.19 ns
+     - +3.62 ns
+   * - hold WNS
+     - +0.28 ns
+     - +0.15 ns
+
+The ``clk`` tree holds 2,227 buffers (337 of them added for balance) and 259
+dummy loads. ``report_clock_skew`` gives 1.42 ns at slow, because it counts
+the clock pin of a clock gate as a register, so the spread at the registers is
+the figure we follow.
 
 The SRAM reads set the pace of the memory paths. Their clock-to-data time at
 slow is taken with the 5% derate:
@@ -674,7 +737,7 @@ Targets
      -
    * - size
      - about 32,000 cells, an estimate until first synthesis
-     - to be measured
+     - 29,515 cells at first synthesis, 0.506 mm2 of logic and flops
 
 Verification
 ------------

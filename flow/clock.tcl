@@ -1,5 +1,8 @@
 # After the clock tree: port budgets follow the built tree, then timing repair
 
+# Clock leaves balanced first, so that the port budgets below see the final tree
+source flow/balance.tcl
+
 # The SDC is read again with the tree in place, so that at_mean_arrival counts port delays from the
 # registers' mean clock arrival.
 set ::clock_tree_built 1

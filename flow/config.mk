@@ -64,9 +64,14 @@ export HOLD_SLACK_MARGIN = 0.15
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/trunk.tcl
 export POST_CTS_TCL = flow/clock.tcl
+# A power of two of trunk taps, and the longest trunk wire between two buffers in um
+export SAFT_TRUNK_TAPS = 16
+export SAFT_TRUNK_SPAN = 450
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_DETAIL_ROUTE_TCL = flow/eco.tcl

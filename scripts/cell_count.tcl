@@ -4,6 +4,8 @@
 
 read_db $::env(SAFT_ODB)
 set counts [dict create]
+set area 0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
@@ -29,6 +31,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     set kind logic
   }
   dict incr counts $kind
+  if {$kind ni {fill macro}} {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+  }
 }
 set placed 0
 dict for {kind count} $counts {
@@ -38,3 +43,4 @@ dict for {kind count} $counts {
   }
 }
 puts [format "%-14s %6d" "placed cells" $placed]
+puts [format "%-14s %.3f mm2" "cell area" [expr {$area / 1e6}]]

@@ -19,14 +19,14 @@ view.load_layout(layout_file, True)
 view.load_layer_props(os.path.join(kit, "sg13g2.lyp"))
 view.max_hier()
 
-# Fill and the lowest layers only darken the picture at this scale
-hidden = ("Activ", "GatPoly", "Cont", "pSD", "nSD", "NWell", "PWell", "ThickGateOx", "Metal1")
+# Only the routing metals and the macro outlines, since the lower layers and the top grid hide
+# the cells and wires at this scale
+shown = ("Metal2.drawing", "Metal3.drawing", "Metal4.drawing", "Metal5.drawing", "prBoundary.drawing", "prBoundary.boundary")
 node = view.begin_layers()
 while not node.at_end():
     properties = node.current()
-    if any(properties.name.startswith(name) for name in hidden):
-        properties.visible = False
-        view.set_layer_properties(node, properties)
+    properties.visible = properties.name in shown
+    view.set_layer_properties(node, properties)
     node.next()
 
 box = view.cellview(0).layout().top_cell().dbbox()
