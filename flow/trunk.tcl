@@ -19,7 +19,8 @@ proc trunk_buffer {name master x y input} {
   $inst setLocation [expr {$row_x + round(double($x - $row_x) / $site_width) * $site_width}] \
     [expr {$row_y + $row_index * $row_height}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # A Verilog netlist may not give an instance and a net one name
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output

@@ -6,6 +6,11 @@ synth = "build/flow/results/ihp-sg13g2/saft/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/saft/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/saft/base/6_final.gds"
 
+# The kit's extra DRC rules take over an hour on this core and are left out, as at a release. They
+# are run on the layout of run 03 (runs/runs.rst).
+[decks]
+extra_rules = false
+
 # Image banks, one per lane
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
