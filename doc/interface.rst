@@ -78,7 +78,8 @@ synchronous to ``ring_clk``, and the two resets.
    * - ``ring_in_first``
      - in
      - 1
-     - Ring word is the first word (header) of a packet
+     - Ring word is the first word (header) of a packet. It must be driven
+       to 0 or 1 in every cycle, since the node passes it on unchanged.
    * - ``ring_in_data``
      - in
      - 16
@@ -90,7 +91,7 @@ synchronous to ``ring_clk``, and the two resets.
    * - ``ring_out_first``
      - out
      - 1
-     - First-word flag, passed through, low when the word is not valid
+     - First-word flag, passed through
    * - ``ring_out_data``
      - out
      - 16

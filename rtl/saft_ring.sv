@@ -137,7 +137,7 @@ module saft_ring (
       ring_out_data <= '0;
     end else begin
       ring_out_valid <= ring_in_valid;
-      ring_out_first <= ring_in_valid && ring_in_first;
+      ring_out_first <= ring_in_first;
       if (header_ours) begin
         ring_out_data <= {ring_in_data[15:12], header_status, ring_in_data[9:0]};
       end else if (data_valid && (action == ACTION_ANSWER)) begin
