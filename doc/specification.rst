@@ -586,6 +586,30 @@ IR drop is at most 2% on each rail, measured from the block's supply pins.
 The block is flat, so the whole 2% is its own share, and the chip grid's drop
 comes on top of it.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``a572dab``. Synthesis of the frozen RTL gives
+29,635 cells: 7 macros, 1,655 buffers and 27,973 logic cells and flops in
+0.506 mm2. The outline is fixed from that figure at 52% starting utilization
+(cells at floorplan plus macros over the core) and about 3.5:1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Area
+   * - core
+     - 3,498.24 x 997.92 um (3.51:1), origin at (17.76, 18.90)
+     - 3,490,964 um2
+   * - die
+     - 3,533.96 x 1,034.70 um
+     - 3,656,588 um2
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
 Clocking and timing
 -------------------
 
@@ -725,7 +749,7 @@ Targets
      -
    * - outline
      - about 3.5:1, 52% starting utilization, fixed at RTL freeze
-     - about 3,490 x 1,000 um
+     - core 3,498.24 x 997.92 um at freeze
    * - pixel latency
      - at most 5 cycles from acceptance
      - 4 cycles

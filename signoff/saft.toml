@@ -6,8 +6,8 @@ synth = "build/flow/results/ihp-sg13g2/saft/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/saft/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/saft/base/6_final.gds"
 
-# The kit's extra DRC rules take over an hour on this core and are left out, as at a release. They
-# are run on the layout of run 03 (runs/runs.rst).
+# The kit's extra DRC rules took two hours on this core and are left out, as at a release. With
+# them the layout of run 03 had no marker (runs/03-margins-and-ties.rst).
 [decks]
 extra_rules = false
 
