@@ -15,9 +15,47 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+global_route -start_incremental
+
+# SRAM read data
+# The capture flops sit beyond the macro halo, up to 260 um from a read-data pin, and at 248 um the
+# odd record bank's B_DOUT[15] carried 65.5 fF against its 64 fF limit in run 06, which repair_design
+# left alone. Every SRAM output whose farthest load is over 150 um gets a buffer just outside the halo.
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set farthest 0
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        lassign [[$load getInst] getLocation] x y
+        set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+      }
+    }
+    if {$farthest <= 150 * $dbu} {
+      continue
+    }
+    set outward [expr {$pin_y > ([$box yMin] + [$box yMax]) / 2 ? 1 : -1}]
+    set edge [expr {$outward > 0 ? [$box yMax] : [$box yMin]}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($edge) / $dbu + $outward * 25.0}]] \
+      -buffer_name sram_read_$sram_buffers -net_name sram_read_$sram_buffers
+    incr sram_buffers
+  }
+}
+puts "eco: $sram_buffers SRAM outputs buffered"
+
 # Sign-off reads the slow corner with 12% more wire capacitance than this extraction, so the repair
 # keeps the flow's margins below the limits
-global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 
