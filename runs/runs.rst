@@ -40,3 +40,49 @@ slack of either corner, area is the standard-cell area with the seven macros
      - 0 (router)
      - 41,905
      - 0.816
+   * - 03
+     - ``bd73099``
+     - GDS, whole sign-off
+     - +0.990 (flow)
+     - 0
+     - +0.138 (flow, fast)
+     - 0
+     - 0 (deck with extra rules)
+     - 39,122
+     - 0.822
+   * - 04
+     - ``7ea5e8e``
+     - GDS, whole sign-off
+     - +0.411
+     - 0
+     - +0.088
+     - 0
+     - 0 (deck)
+     - 39,222
+     - 0.830
+   * - 05
+     - ``181e7f9``
+     - stopped in the clock stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 06
+     - ``a572dab``
+     - GDS, whole sign-off
+     - +0.795
+     - 0
+     - +0.067
+     - 0
+     - 0 (deck)
+     - 39,092
+     - 0.828
+
+Records: `Run 01 <01-first-placement.rst>`_, `Run 02 <02-first-route.rst>`_,
+`Run 03 <03-margins-and-ties.rst>`_, `Run 04 <04-clock-trunk.rst>`_ and
+`Run 06 <06-frozen-rtl.rst>`_. Figures of runs 04 and 06 are sign-off's, the
+others the flow's where marked. ``runs/signoff.csv`` holds the main figures
+of the last recorded whole run, written by ``signoff run --record``.

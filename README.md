@@ -1,0 +1,113 @@
+Crimson-SAFT
+============
+
+Crimson-SAFT is the synthetic aperture focusing engine of the rail inspection
+SoC. It takes Lamb-wave records of 512 samples, warps each record into 160 range
+bins to undo the dispersion, and spreads every bin over a rolling image window of
+32 columns by 128 rows, which it drains column by column to the fabric. This
+repository holds the block as a hard macro in IHP SG13G2 at 100 MHz: the RTL and
+its testbench, the reference model, the constraints by mode, the flow scripts
+from synthesis to GDS, the sign-off configuration and the run records.
+
+![Layout of the routed block](runs/layout.png)
+
+The picture shows the routed block of run 06 (3,498 x 998 um core): four image
+banks along the south edge, the record banks and the warp table along the north
+edge, and the logic between them.
+
+Status
+------
+
+The design is **not signed off**. The RTL is frozen at commit `a572dab`. The
+figures below come from run 06: the layout of commit `a572dab`, signed off
+with the configuration of commit `4489d9e` by `signoff run signoff/saft.toml
+--record` (runs/06-frozen-rtl.rst). That run ended SIGNOFF FAIL with 27 checks
+passed and one failed, a single SRAM output 2.3% over its load limit.
+
+| Target | Specification | Measured | Source |
+| --- | --- | --- | --- |
+| throughput | at most 1,200 cycles a record | 1,189 cycles | bench, workload run |
+| results | bit for bit with the reference model | 15 of 15 bench runs pass, also on the synthesized and final netlists | bench, gatesim |
+| setup at slow, func | met at 10 ns with 5% OCV and 0.3 ns uncertainty | +0.795 ns | slack |
+| hold, func | met at slow and fast | +0.293 ns slow, +0.067 ns fast | slack |
+| shift mode | both clocks at 40 ns | setup +6.33 ns, hold +0.067 ns | slack |
+| pixel loop at slow | met | +1.718 ns | `make timing STAGE=6_final` |
+| port budgets and port-register skew | locked limits | pass, clk port skew 0.068 ns | clocks |
+| slew, load, fanout | Liberty limits | 1 pin over: odd record bank `B_DOUT[15]` 65.47 fF against 64 fF at slow | electrical |
+| static IR drop | at most 2% per rail | 0.121% VDD, 0.145% VSS | ir |
+| power | reported | 58.3 mW at typ on the workload run | power |
+| DRC and LVS | no marker, clean | 0 markers (main rules), LVS clean; the extra rules gave 0 markers on run 03 | drc, lvs |
+| routing | signals Metal1 to Metal5 | 0 violations, nothing above Metal5 | routing |
+| outline | about 3.5:1 at 52% starting utilization | core 3,498.24 x 997.92 um (3.51:1), die 3,533.96 x 1,034.70 um | placement, `make check` |
+| pin edges | `rec_*` north, the rest south | 144 of 144 in place | `make check` |
+| size | about 32,000 cells | 29,635 at synthesis, 39,092 placed | synthesis, placement |
+| scan | 8 chains, chain 7 on `ring_clk` | 8 chains of 6,209 flops shift cleanly | `make scan-check` |
+| four-state start | no control output unknown after reset | pass, 3,750 cycles | `make xcheck` |
+| coverage | at least 90% | lines 99.5%, branches 99.3% | coverage |
+| mutants | caught | 29 of 30 caught, 2 proved equivalent | mutants |
+
+Closed: the specification, interface and review table; the reference model
+and the testbench with its mutant and coverage checks in CI; the full-size RTL,
+frozen; the flow from synthesis to GDS with the floorplan, power grid, scan
+chains, east-west clock trunk and routed-design repair; the hand-off views;
+the four-state and scan shift simulations; timing in both modes at all
+corners, IR drop, DRC and LVS in run 06.
+
+Open (each is a row in signoff/pending):
+
+- The odd record bank's `B_DOUT[15]` carried 65.47 fF against 64 fF at slow in
+  run 06. The routed-design repair now buffers every SRAM output whose load is
+  more than 150 um away, which has not yet been through a whole sign-off run.
+- The whole run was made in a scratch checkout, so its lock check read no
+  locked files; CI compares them on every landing.
+- Two mutants survive: `read_valid` never reset in the pixel loop (its stale
+  write after a core reset always meets a first contribution that overwrites
+  it) and a stuck case in the sequencer's `drain_stride` (read only when a
+  drain request is accepted, which never happens during a focus). Neither was
+  proved equivalent.
+
+Documents
+---------
+
+| Document | Contents |
+| --- | --- |
+| doc/specification.rst | the design, floorplan, clocking, sizes and margins, verification plan |
+| doc/interface.rst | ports, registers, stream and ring formats, resets, where requests meet |
+| doc/design_review.rst | review findings, their fixes and the tests that cover them |
+| runs/runs.rst | table of runs and the records of those that decided something |
+
+Tools
+-----
+
+The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS
+is the only sign-off, together with OpenROAD and OpenROAD-flow-scripts
+(`$FLOW_HOME`), Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout
+and the IHP SG13G2 kit in `$PDK_ROOT`. Python 3 with NumPy runs the reference
+model. Nothing from the kit is copied into the repository.
+
+Test and build
+--------------
+
+The test command, which CI runs through `bash .ci/run`, is
+
+    make ci
+
+It runs `signoff run signoff/saft.toml --only lock,design,bench,coverage,mutants`,
+the flow through placement, `signoff run --early` on the placed database and
+`make check`, which holds the placed design and the flow settings to the
+floorplan and scan targets. It takes about 10 minutes on 8 threads.
+
+Other targets:
+
+| Target | What it does |
+| --- | --- |
+| `make place`, `cts`, `route`, `final` | the flow up to that stage; a stage reruns when the content of its inputs changes |
+| `make views` | hand-off views in build/flow/views: GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC of `func` and `shift` |
+| `make signoff` | everything from a clean checkout to GDS, the views, the project's own checks and the whole sign-off run |
+| `make timing STAGE=...` | setup and hold at both corners and the pixel loop's slack at slow |
+| `make macro-hold CORNER=slow` | hold slack at every SRAM input |
+| `make xcheck` | four-state simulation (Icarus) in which no control output may be unknown after reset |
+| `make scan-check` | scan shift simulation through all eight chains of the final netlist |
+| `python3 model/make_cases.py` | regenerates the testbench cases in tests/cases from the reference model |
+
+Build results go to build/, which a checkout does not hold.
