@@ -104,7 +104,9 @@ specification* or the reason for none, and the test or run that covers it.
      - low
      - We plan with 1.05 ns, about two delay cells on each of the 356
        switching macro inputs (some 700 cells within the 32,000).
-     - first whole sign-off run, timing at slow, hold
+     - first whole sign-off run, timing at slow, hold, and ``make macro-hold``
+       on the routed runs: every timed SRAM input met hold at slow, the
+       least by +0.022 ns in run 02 and +0.248 ns in run 06
    * - 11
      - With the record stream never idle, the header of record x + 2 lands in
        the slot that the warp of record x has just released, about ten cycles
