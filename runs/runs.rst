@@ -81,8 +81,20 @@ slack of either corner, area is the standard-cell area with the seven macros
      - 39,092
      - 0.828
 
+   * - 07
+     - ``c7fc938``
+     - GDS, SIGNOFF PASS
+     - +0.795
+     - 0
+     - +0.067
+     - 0
+     - 0 (deck)
+     - 39,119
+     - 0.828
+
 Records: `Run 01 <01-first-placement.rst>`_, `Run 02 <02-first-route.rst>`_,
-`Run 03 <03-margins-and-ties.rst>`_, `Run 04 <04-clock-trunk.rst>`_ and
-`Run 06 <06-frozen-rtl.rst>`_. Figures of runs 04 and 06 are sign-off's, the
-others the flow's where marked. ``runs/signoff.csv`` holds the main figures
-of the last recorded whole run, written by ``signoff run --record``.
+`Run 03 <03-margins-and-ties.rst>`_, `Run 04 <04-clock-trunk.rst>`_,
+`Run 06 <06-frozen-rtl.rst>`_ and `Run 07 <07-sram-outputs.rst>`_. Figures of
+runs 04, 06 and 07 are sign-off's, the others the flow's where marked.
+``runs/signoff.csv`` holds the main figures of run 07, written by
+``signoff run --record``.

@@ -11,18 +11,21 @@ from synthesis to GDS, the sign-off configuration and the run records.
 
 ![Layout of the routed block](runs/layout.png)
 
-The picture shows the routed block of run 06 (3,498 x 998 um core): four image
+The picture shows the routed block of run 07 (3,498 x 998 um core): four image
 banks along the south edge, the record banks and the warp table along the north
 edge, and the logic between them.
 
 Status
 ------
 
-The design is **not signed off**. The RTL is frozen at commit `a572dab`. The
-figures below come from run 06: the layout of commit `a572dab`, signed off
-with the configuration of commit `4489d9e` by `signoff run signoff/saft.toml
---record` (runs/06-frozen-rtl.rst). That run ended SIGNOFF FAIL with 27 checks
-passed and one failed, a single SRAM output 2.3% over its load limit.
+The design is **signed off**: `signoff run signoff/saft.toml` gave
+`SIGNOFF PASS saft: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+on the layout of run 07 (runs/07-sram-outputs.rst). The RTL is frozen at commit
+`a572dab`, the layout was built by the flow of commit `c7fc938`, and the
+sign-off run was made at commit `d9a55a1`, whose runs/signoff.csv it matched.
+As the configuration allows for a design of this size, the run left out the
+kit's extra DRC rules, which took two hours on run 03's layout and found no
+marker there. They were not run on the signed-off layout.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -32,15 +35,15 @@ passed and one failed, a single SRAM output 2.3% over its load limit.
 | hold, func | met at slow and fast | +0.293 ns slow, +0.067 ns fast | slack |
 | shift mode | both clocks at 40 ns | setup +6.33 ns, hold +0.067 ns | slack |
 | pixel loop at slow | met | +1.718 ns | `make timing STAGE=6_final` |
-| port budgets and port-register skew | locked limits | pass, clk port skew 0.068 ns | clocks |
-| slew, load, fanout | Liberty limits | 1 pin over: odd record bank `B_DOUT[15]` 65.47 fF against 64 fF at slow | electrical |
+| clock | `clk` from the south centre on an east-west trunk | latency 2.43 ns, skew 0.165 ns, port-register skew 0.068 ns at slow | clocks |
+| slew, load, fanout | Liberty limits | 0 pins over | electrical |
 | static IR drop | at most 2% per rail | 0.121% VDD, 0.145% VSS | ir |
-| power | reported | 58.3 mW at typ on the workload run | power |
-| DRC and LVS | no marker, clean | 0 markers (main rules), LVS clean; the extra rules gave 0 markers on run 03 | drc, lvs |
-| routing | signals Metal1 to Metal5 | 0 violations, nothing above Metal5 | routing |
+| power | reported | 58.3 mW at typ on the workload run (clock 19.8, macros 21.8) | power |
+| DRC and LVS | no marker, clean | 0 markers from 590 rules, LVS clean | drc, lvs |
+| routing | signals Metal1 to Metal5 | 0 violations, nothing above Metal5, 2.369 m of wire | routing |
 | outline | about 3.5:1 at 52% starting utilization | core 3,498.24 x 997.92 um (3.51:1), die 3,533.96 x 1,034.70 um | placement, `make check` |
 | pin edges | `rec_*` north, the rest south | 144 of 144 in place | `make check` |
-| size | about 32,000 cells | 29,635 at synthesis, 39,092 placed | synthesis, placement |
+| size | about 32,000 cells | 29,635 at synthesis, 39,119 placed, 0.828 mm2 | synthesis, placement |
 | scan | 8 chains, chain 7 on `ring_clk` | 8 chains of 6,209 flops shift cleanly | `make scan-check` |
 | four-state start | no control output unknown after reset | pass, 3,750 cycles | `make xcheck` |
 | coverage | at least 90% | lines 99.5%, branches 99.3% | coverage |
@@ -50,21 +53,19 @@ Closed: the specification, interface and review table; the reference model
 and the testbench with its mutant and coverage checks in CI; the full-size RTL,
 frozen; the flow from synthesis to GDS with the floorplan, power grid, scan
 chains, east-west clock trunk and routed-design repair; the hand-off views;
-the four-state and scan shift simulations; timing in both modes at all
-corners, IR drop, DRC and LVS in run 06.
+the four-state and scan shift simulations; the whole sign-off.
 
-Open (each is a row in signoff/pending):
+Open:
 
-- The odd record bank's `B_DOUT[15]` carried 65.47 fF against 64 fF at slow in
-  run 06. The routed-design repair now buffers every SRAM output whose load is
-  more than 150 um away, which has not yet been through a whole sign-off run.
-- The whole run was made in a scratch checkout, so its lock check read no
-  locked files; CI compares them on every landing.
 - Two mutants survive: `read_valid` never reset in the pixel loop (its stale
   write after a core reset always meets a first contribution that overwrites
   it) and a stuck case in the sequencer's `drain_stride` (read only when a
   drain request is accepted, which never happens during a focus). Neither was
   proved equivalent.
+- The kit's extra DRC rules were not run on the signed-off layout.
+- The placed design holds 39,119 cells against the planning figure of about
+  32,000, mostly buffers for the Liberty fanout limit of 8 and hold repair
+  (doc/specification.rst, Floorplan).
 
 Documents
 ---------
