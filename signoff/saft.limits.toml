@@ -77,3 +77,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_record_cycles"
 max = 1200
+
+# Outline fixed at RTL freeze: die 3,533.96 x 1,034.70 um from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3657000
