@@ -66,7 +66,8 @@
       "+test=order",
       "+test=edge",
       "+test=apply",
-      "+test=review"
+      "+test=review",
+      "+test=framing"
     ],
     "timescale": "1ns/1ps"
   },

@@ -25,6 +25,7 @@ module saft_tb;
   localparam logic [7:0] FIRST_RING_WRITE = 8'h15;
   localparam logic [7:0] CHECK_FIRST_RECORD = 8'h16;
   localparam logic [7:0] READ_EITHER = 8'h17;
+  localparam logic [7:0] RESET_AT_BEAT = 8'h19;
   localparam logic [7:0] SCAN_MODE = 8'h20;
   localparam logic [7:0] READ_ONCE = 8'h21;
 
@@ -189,6 +190,18 @@ module saft_tb;
   bit stall_active = 1'b0;
   int stall_count = 0;
 
+  // Columns that the checker saw complete, by first and last beat of the whole stream
+  bit column_open = 1'b0;
+  int column_start = 0;
+  int complete_first [$];
+  int complete_last [$];
+
+  // Receiver that frames columns from the image ports alone
+  bit frame_open = 1'b0;
+  int frame_start = 0;
+  int frames = 0;
+  int frames_discarded = 0;
+
   // Ring monitor
   real last_ring_edge_time = 0.0;
   bit rst_n_at_ring_edge = 1'b1;
@@ -327,6 +340,8 @@ module saft_tb;
       section++;
       section_received = 0;
       held_valid = 1'b0;
+      column_open = 1'b0;
+      if (stall_active) stall_next++;
       stall_active = 1'b0;
     end
 
@@ -344,8 +359,15 @@ module saft_tb;
         end else begin
           if (img_data !== expected[63:0] || img_last !== expected[64])
             fail($sformatf("image beat %0d of section %0d (overall %0d): expected data %h last %b, got data %h last %b", section_received, section, total_received, expected[63:0], expected[64], img_data, img_last));
+          if (!column_open) column_start = total_received;
+          column_open = !expected[64];
+          if (expected[64]) begin
+            complete_first.push_back(column_start);
+            complete_last.push_back(total_received);
+          end
           image_pointer++;
         end
+        frame_beat(total_received);
         section_received++;
         total_received++;
       end else begin
@@ -371,6 +393,25 @@ module saft_tb;
       img_ready <= (step_random(image_random) % 100 < image_ready_percent);
     end
   end
+
+  // A column ends on img_last, and every column framed so must be one that the checker saw complete.
+  task automatic frame_beat(input int index);
+    if (!frame_open) begin
+      frame_open = 1'b1;
+      frame_start = index;
+    end
+    if (img_last) begin
+      frame_open = 1'b0;
+      frames++;
+      if (complete_first.size() == 0 || complete_first[0] != frame_start || complete_last[0] != index)
+        fail($sformatf("receiver framed beats %0d to %0d as a column, the next complete column is beats %0d to %0d",
+                       frame_start, index, complete_first.size() ? complete_first[0] : -1, complete_last.size() ? complete_last[0] : -1));
+      while (complete_last.size() && complete_last[0] <= index) begin
+        void'(complete_first.pop_front());
+        void'(complete_last.pop_front());
+      end
+    end
+  endtask
 
   // Ring monitor: at each falling edge ring_out holds the word taken at the rising edge before it
   always @(negedge ring_clk) begin
@@ -760,6 +801,21 @@ module saft_tb;
           else if (first_accept_edge != 4)
             fail($sformatf("first record beat after the core reset accepted at edge %0d after release, expected 4", first_accept_edge));
         end
+        RESET_AT_BEAT: begin
+          int guard;
+          guard = 0;
+          while (section_received < int'(argument[15:0]) && guard < 400000) begin
+            @(negedge clk);
+            guard++;
+          end
+          if (section_received != int'(argument[15:0]))
+            fail($sformatf("reset wanted at image beat %0d of section %0d, reached %0d", argument[15:0], section, section_received));
+          repeat (argument[23:16]) @(negedge clk);
+          #(0.13 * period_ns);
+          core_reset_assert();
+          #(0.01 * real'(value));
+          core_reset_release();
+        end
         SEND: begin
           segment_start[segment_count] = value;
           segment_length[segment_count] = int'(argument);
@@ -791,6 +847,8 @@ module saft_tb;
           if (section_received != value)
             fail($sformatf("section %0d ended with %0d image beats, expected %0d", section, section_received, value));
           if (!image_memory[image_pointer][67]) fail("expected image beats left over");
+          if (complete_first.size() != 0) fail($sformatf("%0d complete columns never framed by the receiver", complete_first.size()));
+          $display("receiver: %0d columns framed, %0d unfinished columns discarded", frames, frames_discarded);
           $display("%s: %0d image beats checked, %0d commands, %0d errors", test_name, total_received, pc, errors);
           $display("single packets answered: %0d request, %0d done, %0d busy, %0d error; %0d writes landed across a reset",
                    any_answers[0], any_answers[1], any_answers[2], any_answers[3], writes_landed);

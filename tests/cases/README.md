@@ -21,3 +21,4 @@ Each run NAME has three files, read with $readmemh by tb/saft_tb.sv:
 | edge | 395 | 4920 | 2535 | 0 |
 | apply | 214 | 4617 | 2600 | 9 |
 | review | 776 | 10260 | 7345 | 4 |
+| framing | 1250 | 10773 | 1365 | 3 |
