@@ -213,3 +213,18 @@ specification* or the reason for none, and the test or run that covers it.
        seen the acknowledge low.
      - review, ring resets at six points of a waiting table write, each
        followed by an access in the first ring cycle after the reset
+   * - 20
+     - The drain has sent the tag beat and 20 pixel beats of a column when
+       ``rst_n`` alone is asserted. ``img_valid`` falls and ``img_last`` is
+       never sent for that column. After the reset the next column starts
+       with its tag, and a receiver that frames columns by ``img_last`` alone
+       takes that tag as two pixels of the old column and loses the new one.
+     - high
+     - A new output ``img_first`` is high on every tag beat (south edge, with
+       the other ``img_`` pins). A receiver starts a column on ``img_first``
+       and discards a column that is still open when the next one starts.
+       This is an RTL change after the freeze.
+     - framing, ``rst_n`` after the tag, after 20 pixel beats, on the last
+       beat, on beat 0 and twice with ``img_ready`` held low, against a
+       receiver that frames the stream from the image ports. It failed with
+       5 errors on the frozen RTL.

@@ -55,6 +55,10 @@ synchronous to ``ring_clk``, and the two resets.
      - in
      - 1
      - Image stream beat taken when high together with ``img_valid``
+   * - ``img_first``
+     - out
+     - 1
+     - Tag beat, the first beat of a column or of a dwell report
    * - ``img_last``
      - out
      - 1
@@ -159,7 +163,15 @@ Image stream
 
 Each drained column is one tag beat followed by 64 pixel beats. A dwell
 report is one tag beat followed by ``2 N`` pixel beats, where ``N`` is the
-dwell stride. ``img_last`` is high on the last pixel beat and low otherwise.
+dwell stride. ``img_first`` is high on the tag beat and low otherwise, and
+``img_last`` is high on the last pixel beat and low otherwise.
+
+A receiver frames the stream by these two flags. A column starts on a beat with
+``img_first`` and ends on the beat with ``img_last``. A core reset can cut a
+column after its tag (see Resets), so a receiver that still holds an
+unfinished column when the next ``img_first`` arrives must discard it. Framing
+by ``img_last`` alone would join the cut column to the next one and take the
+new tag as a pixel beat.
 
 .. list-table:: Tag beat
    :header-rows: 1
@@ -190,7 +202,8 @@ carry rows ``4 Gi`` to ``4 Gi + 3`` in the same order, where
 active. A beat that has been presented stays until it is taken, however long
 ``img_ready`` is held low, and the engine stalls behind it as described under
 Operation. The one exception is a core reset, which drops ``img_valid`` and the
-beat at once.
+beat at once. The column in progress is then never finished, and the first
+beat after the reset is the tag of a new column.
 
 Operation
 ---------

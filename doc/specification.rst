@@ -577,7 +577,7 @@ four image banks and the channel take 4 x 685.49 + 500 = 3,242 um of the
 remains for the capture, warp, store, sequencer and lane front ends.
 
 The north edge carries the 19 record stream pins. The south channel carries
-125 pins, which are 67 of the image stream, 38 of the ring, ``clk``,
+126 pins, which are 68 of the image stream, 38 of the ring, ``clk``,
 ``rst_n`` and 18 scan pins. No pin goes on the east or west edge.
 
 Signals route on Metal1 to Metal5. The power grid uses Metal5, TopMetal1 and
@@ -608,7 +608,10 @@ The RTL is frozen at commit ``a572dab``. Synthesis of the frozen RTL gives
      - 3,656,588 um2
 
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+failing test, named in its commit. One change has been made since: the image
+stream gained ``img_first`` on each tag beat, so that a receiver can frame
+columns after a core reset cuts one (design review table, row 20). It adds
+one output flop and one south pin and leaves the outline as frozen.
 
 Clocking and timing
 -------------------
@@ -818,6 +821,11 @@ the interface, not from the RTL. Its runs:
        on an idle engine, a flush with one record waiting and with three
        waiting behind a stalled drain, and a core reset while a table write
        waits, after which both tables are loaded again
+   * - framing
+     - ``rst_n`` alone after a column's tag beat, after 20 pixel beats, on
+       its last beat, on beat 0 and twice with ``img_ready`` held low, with
+       the stream framed by a receiver that sees only the image ports. Every
+       column it frames must be one that the testbench saw complete.
 
 Besides the testbench, a scan shift simulation runs through every chain, and a
 short four-state simulation checks that no control output is unknown after

@@ -205,11 +205,11 @@ class Engine:
 
     def emit_column(self, column, kind):
         slot = column % COLUMNS
-        self.beats.append((column | kind << 16, 0))
+        self.beats.append((column | kind << 16, 0, 1))
         for m in range(ROWS // 2):
             low = self.pixels[slot][2 * m] & 0xFFFFFFFF
             high = self.pixels[slot][2 * m + 1] & 0xFFFFFFFF
-            self.beats.append((low | high << 32, int(m == ROWS // 2 - 1)))
+            self.beats.append((low | high << 32, int(m == ROWS // 2 - 1), 0))
         self.flags[slot] = False
 
     def flush(self):
@@ -282,10 +282,10 @@ class Engine:
                 target = LANES * ((group + i % stride) % GROUPS) + row % LANES
                 self.accumulate(slot, target, value, i < stride)
 
-        self.beats.append((column | KIND_DWELL << 16 | (stride - 1) << 18 | group << 20, 0))
+        self.beats.append((column | KIND_DWELL << 16 | (stride - 1) << 18 | group << 20, 0, 1))
         for i in range(stride):
             base = LANES * ((group + i) % GROUPS)
             for half in range(2):
                 low = self.pixels[slot][base + 2 * half] & 0xFFFFFFFF
                 high = self.pixels[slot][base + 2 * half + 1] & 0xFFFFFFFF
-                self.beats.append((low | high << 32, int(i == stride - 1 and half == 1)))
+                self.beats.append((low | high << 32, int(i == stride - 1 and half == 1), 0))

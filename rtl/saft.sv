@@ -18,6 +18,7 @@ module saft #(
 
   output logic        img_valid,
   input  logic        img_ready,
+  output logic        img_first,
   output logic        img_last,
   output logic [63:0] img_data,
 
@@ -287,6 +288,7 @@ module saft #(
     .lane_data     (lane_data),
     .img_valid     (img_valid),
     .img_ready     (img_ready),
+    .img_first     (img_first),
     .img_last      (img_last),
     .img_data      (img_data)
   );

@@ -19,6 +19,7 @@ module saft_drain (
   input  logic [127:0] lane_data,
   output logic         img_valid,
   input  logic         img_ready,
+  output logic         img_first,
   output logic         img_last,
   output logic [63:0]  img_data
 );
@@ -121,6 +122,7 @@ module saft_drain (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       img_valid <= 1'b0;
+      img_first <= 1'b0;
       img_last <= 1'b0;
       half <= 1'b0;
       write_pointer <= 1'b0;
@@ -137,6 +139,7 @@ module saft_drain (
       if (!img_valid || img_ready)
         img_valid <= entries != 2'd0;
       if (take) begin
+        img_first <= entry_tag[read_pointer];
         img_last <= half && entry_last[read_pointer];
         half <= !entry_tag[read_pointer] && !half;
       end

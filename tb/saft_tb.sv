@@ -58,6 +58,7 @@ module saft_tb;
   wire rec_ready;
   wire img_valid;
   logic img_ready = 1'b1;
+  wire img_first;
   wire img_last;
   wire [63:0] img_data;
   logic ring_in_valid = 1'b0;
@@ -80,6 +81,7 @@ module saft_tb;
     .rec_data(rec_data),
     .img_valid(img_valid),
     .img_ready(img_ready),
+    .img_first(img_first),
     .img_last(img_last),
     .img_data(img_data),
     .ring_clk(ring_clk),
@@ -183,6 +185,7 @@ module saft_tb;
   bit held_valid = 1'b0;
   logic [63:0] held_data = 64'd0;
   logic held_last = 1'b0;
+  logic held_first = 1'b0;
   int stall_total = 0;
   int stall_next = 0;
   int stall_beat [0:63];
@@ -347,7 +350,7 @@ module saft_tb;
 
     if (core_judged && rst_n && held_valid) begin
       if (img_valid !== 1'b1) fail($sformatf("image beat %0d of section %0d withdrawn before it was taken", section_received, section));
-      else if (img_data !== held_data || img_last !== held_last) fail($sformatf("image beat %0d of section %0d changed while stalled", section_received, section));
+      else if (img_data !== held_data || img_last !== held_last || img_first !== held_first) fail($sformatf("image beat %0d of section %0d changed while stalled", section_received, section));
     end
 
     held_valid = 1'b0;
@@ -357,8 +360,8 @@ module saft_tb;
         if (expected[67]) begin
           fail($sformatf("extra image beat: section %0d expects %0d beats, got data %h last %b", section, section_received, img_data, img_last));
         end else begin
-          if (img_data !== expected[63:0] || img_last !== expected[64])
-            fail($sformatf("image beat %0d of section %0d (overall %0d): expected data %h last %b, got data %h last %b", section_received, section, total_received, expected[63:0], expected[64], img_data, img_last));
+          if (img_data !== expected[63:0] || img_last !== expected[64] || img_first !== expected[65])
+            fail($sformatf("image beat %0d of section %0d (overall %0d): expected data %h first %b last %b, got data %h first %b last %b", section_received, section, total_received, expected[63:0], expected[65], expected[64], img_data, img_first, img_last));
           if (!column_open) column_start = total_received;
           column_open = !expected[64];
           if (expected[64]) begin
@@ -374,6 +377,7 @@ module saft_tb;
         held_valid = 1'b1;
         held_data = img_data;
         held_last = img_last;
+        held_first = img_first;
       end
     end
 
@@ -394,11 +398,16 @@ module saft_tb;
     end
   end
 
-  // A column ends on img_last, and every column framed so must be one that the checker saw complete.
+  // A column starts on img_first and ends on img_last. A column still open at the next img_first was cut by a
+  // core reset and is dropped. Every column framed so must be one that the checker saw complete.
   task automatic frame_beat(input int index);
-    if (!frame_open) begin
+    if (img_first) begin
+      if (frame_open) frames_discarded++;
       frame_open = 1'b1;
       frame_start = index;
+    end else if (!frame_open) begin
+      fail($sformatf("receiver got beat %0d outside a column", index));
+      return;
     end
     if (img_last) begin
       frame_open = 1'b0;

@@ -33,6 +33,7 @@ module saft_scan_tb;
   wire  [7:0]  scan_out;
   wire         rec_ready;
   wire         img_valid;
+  wire         img_first;
   wire         img_last;
   wire  [63:0] img_data;
   wire         ring_out_valid;
@@ -48,6 +49,7 @@ module saft_scan_tb;
     .rec_data       (16'd0),
     .img_valid      (img_valid),
     .img_ready      (1'b0),
+    .img_first      (img_first),
     .img_last       (img_last),
     .img_data       (img_data),
     .ring_clk       (ring_clk),

@@ -41,6 +41,7 @@ module saft_xcheck_tb;
 
   wire         rec_ready;
   wire         img_valid;
+  wire         img_first;
   wire         img_last;
   wire [63:0]  img_data;
   wire         ring_out_valid;
@@ -57,6 +58,7 @@ module saft_xcheck_tb;
     .rec_data       (rec_data),
     .img_valid      (img_valid),
     .img_ready      (img_ready),
+    .img_first      (img_first),
     .img_last       (img_last),
     .img_data       (img_data),
     .ring_clk       (ring_clk),
@@ -75,7 +77,7 @@ module saft_xcheck_tb;
 
   // Control outputs
   // scan_out is included because the RTL drives it low outside scan.
-  wire [12:0] control = {rec_ready, img_valid, img_last, ring_out_valid, ring_out_first, scan_out};
+  wire [13:0] control = {rec_ready, img_valid, img_first, img_last, ring_out_valid, ring_out_first, scan_out};
 
   bit checking = 1'b0;
   int unknowns = 0;
@@ -85,8 +87,8 @@ module saft_xcheck_tb;
     if ($isunknown(control)) begin
       unknowns++;
       if (unknowns <= 10)
-        $display("XCHECK: unknown at %0.1f ns (%s): rec_ready=%b img_valid=%b img_last=%b ring_out_valid=%b ring_out_first=%b scan_out=%b",
-                 $realtime, event_name, rec_ready, img_valid, img_last, ring_out_valid, ring_out_first, scan_out);
+        $display("XCHECK: unknown at %0.1f ns (%s): rec_ready=%b img_valid=%b img_first=%b img_last=%b ring_out_valid=%b ring_out_first=%b scan_out=%b",
+                 $realtime, event_name, rec_ready, img_valid, img_first, img_last, ring_out_valid, ring_out_first, scan_out);
     end
   endtask
 

@@ -6,7 +6,7 @@ Each run NAME has three files, read with $readmemh by tb/saft_tb.sv:
 
 - NAME.cmd.hex: the command list of the run (64-bit words),
 - NAME.rec.hex: the record stream beats ({first, data}),
-- NAME.img.hex: the expected image beats ({marker, last, data}; a marker ends a reset section).
+- NAME.img.hex: the expected image beats ({marker, 0, first, last, data}; a marker ends a reset section).
 
 | run | commands | record beats | image beats | records |
 |---|---|---|---|---|
