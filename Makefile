@@ -98,7 +98,7 @@ ci:
 	$(MAKE) check
 
 # Four-state reset check of the RTL
-.PHONY: xcheck scan-check
+.PHONY: xcheck scan-check drc-extra
 xcheck:
 	scripts/xcheck.sh
 
@@ -133,6 +133,14 @@ signoff: views
 	$(MAKE) scan-check || status=1; \
 	signoff run signoff/saft.toml -j $(CI_JOBS) || status=1; \
 	exit $$status
+
+# The kit's extra DRC rules on the final GDS. A release of this size leaves them out and they take about
+# two hours here, so they run on their own from a copy of the configuration with the rules turned on.
+drc-extra: $(RESULTS)/6_final.odb
+	mkdir -p build/signoff
+	sed -e '1i name = "saft"' -e 's/^extra_rules = false$$/extra_rules = true/' signoff/saft.toml > build/signoff/saft_extra.toml
+	grep -q '^extra_rules = true$$' build/signoff/saft_extra.toml
+	signoff run build/signoff/saft_extra.toml --only drc --out build/signoff/drc-extra -j $(CI_JOBS)
 
 # Hold slack at every SRAM input, by corner
 CORNER ?= slow
