@@ -42,6 +42,7 @@ READ_EITHER = 0x17
 PRINT = 0x18
 SCAN_MODE = 0x20
 READ_ONCE = 0x21
+FOCUSED = 0x30
 
 CONFIG_RECORD_GAP = 0
 CONFIG_IMAGE_READY = 1
@@ -104,11 +105,23 @@ def distinct_weights():
     return [(37 * i + 11) % 256 for i in range(32)]
 
 
+class CountingEngine(Engine):
+    """The reference model, also counting the records focused over all resets."""
+
+    def __init__(self):
+        self.records_all = 0
+        super().__init__()
+
+    def focus_record(self, column, table, samples):
+        super().focus_record(column, table, samples)
+        self.records_all += 1
+
+
 class Case:
     def __init__(self, name, seed, note):
         self.name = name
         self.note = note
-        self.model = Engine()
+        self.model = CountingEngine()
         self.rng = np.random.default_rng(seed)
         self.commands = []
         self.beats = []
@@ -196,6 +209,7 @@ class Case:
 
     def end(self):
         self.model.settle()
+        self.command(FOCUSED, 0, self.model.records_all)
         self.command(END, 0, self.section_beats())
 
     # Output

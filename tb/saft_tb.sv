@@ -27,6 +27,7 @@ module saft_tb;
   localparam logic [7:0] READ_EITHER = 8'h17;
   localparam logic [7:0] SCAN_MODE = 8'h20;
   localparam logic [7:0] READ_ONCE = 8'h21;
+  localparam logic [7:0] FOCUSED = 8'h30;
 
   localparam logic [2:0] NODE = 3'd2;
   localparam logic [1:0] STATUS_REQUEST = 2'd0;
@@ -516,6 +517,9 @@ module saft_tb;
   int any_answers [0:3] = '{0, 0, 0, 0};
   int writes_landed = 0;
 
+  // Records that the model focuses over the whole run, -1 until the case gives the count
+  int records_focused = -1;
+
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -785,6 +789,7 @@ module saft_tb;
           if (argument == 0) figure_from = header_count;
           else print_figure();
         end
+        FOCUSED: records_focused = int'(value);
         END: begin
           for (int i = 0; i < 200000 && section_received < value; i++) @(posedge clk);
           wait_cycles(300);

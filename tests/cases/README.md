@@ -10,14 +10,14 @@ Each run NAME has three files, read with $readmemh by tb/saft_tb.sv:
 
 | run | commands | record beats | image beats | records |
 |---|---|---|---|---|
-| workload | 358 | 6156 | 780 | 12 |
-| loop | 407 | 7695 | 4647 | 15 |
-| resets_core | 908 | 9947 | 3835 | 4 |
-| resets_sweep | 1404 | 1539 | 195 | 3 |
-| resets_ring | 510 | 4617 | 845 | 9 |
-| backpressure | 253 | 13338 | 6240 | 26 |
-| stalls | 253 | 13338 | 6240 | 26 |
-| order | 223 | 12312 | 21970 | 24 |
-| edge | 395 | 4920 | 2535 | 0 |
-| apply | 214 | 4617 | 2600 | 9 |
-| review | 776 | 10260 | 7345 | 4 |
+| workload | 359 | 6156 | 780 | 12 |
+| loop | 408 | 7695 | 4647 | 15 |
+| resets_core | 909 | 9947 | 3835 | 4 |
+| resets_sweep | 1405 | 1539 | 195 | 3 |
+| resets_ring | 511 | 4617 | 845 | 9 |
+| backpressure | 254 | 13338 | 6240 | 26 |
+| stalls | 254 | 13338 | 6240 | 26 |
+| order | 224 | 12312 | 21970 | 24 |
+| edge | 396 | 4920 | 2535 | 0 |
+| apply | 215 | 4617 | 2600 | 9 |
+| review | 777 | 10260 | 7345 | 4 |
