@@ -93,6 +93,7 @@ timing: $(RESULTS)/$(STAGE).odb
 CI_JOBS ?= 8
 ci:
 	signoff run signoff/saft.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(CI_JOBS)
+	$(MAKE) latency
 	$(MAKE) place
 	signoff run signoff/saft.toml --early $(RESULTS)/3_place.odb -j $(CI_JOBS)
 	$(MAKE) check
@@ -106,6 +107,13 @@ xcheck:
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 scan-check:
 	scripts/scan_shift.sh $(SCAN_NETLIST)
+
+# Pixel latency in every bench run, and the late-write copies on which the check must fail
+.PHONY: latency latency-mutant
+latency:
+	scripts/pixel_latency.sh
+latency-mutant:
+	scripts/latency_mutant.sh
 
 # Hand-off views
 # Each Liberty view is written in a session with its corner alone, since with both loaded the fast
@@ -131,6 +139,7 @@ signoff: views
 	$(MAKE) timing STAGE=6_final || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-check || status=1; \
+	$(MAKE) latency || status=1; \
 	signoff run signoff/saft.toml -j $(CI_JOBS) || status=1; \
 	exit $$status
 
