@@ -821,6 +821,11 @@ the interface, not from the RTL. Its runs:
 
 Besides the testbench, a scan shift simulation runs through every chain, and a
 short four-state simulation checks that no control output is unknown after
-reset. Coverage, mutants, equivalence, clock-domain crossings, timing, layout
-and IR drop are checked by the sign-off run. Hold at slow on all macro inputs
-is first checked in the first whole sign-off run.
+reset. A latency simulation makes every testbench run with each lane followed
+from its pixel loop to its image bank's write port. It fails a contribution
+that is not written within five cycles of acceptance, and a run that focuses
+records but follows none. The testbench itself looks only at the ports, so
+these probes sit in a wrapper of their own. Coverage, mutants, equivalence,
+clock-domain crossings, timing, layout and IR drop are checked by the sign-off
+run. Hold at slow on all macro inputs is first checked in the first whole
+sign-off run.

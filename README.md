@@ -30,6 +30,7 @@ marker there. They were not run on the signed-off layout.
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
 | throughput | at most 1,200 cycles a record | 1,189 cycles | bench, workload run |
+| pixel latency | at most 5 cycles from acceptance | 4 cycles, worst of 650,896 contributions over the 11 bench runs at c93976c | `make latency` |
 | results | bit for bit with the reference model | 15 of 15 bench runs pass, also on the synthesized and final netlists | bench, gatesim |
 | setup at slow, func | met at 10 ns with 5% OCV and 0.3 ns uncertainty | +0.795 ns | slack |
 | hold, func | met at slow and fast | +0.293 ns slow, +0.067 ns fast | slack |
@@ -53,15 +54,26 @@ Closed: the specification, interface and review table; the reference model
 and the testbench with its mutant and coverage checks in CI; the full-size RTL,
 frozen; the flow from synthesis to GDS with the floorplan, power grid, scan
 chains, east-west clock trunk and routed-design repair; the hand-off views;
-the four-state and scan shift simulations; the whole sign-off.
+the four-state, scan shift and pixel latency simulations; the whole sign-off.
 
 Open:
 
-- Two mutants survive: `read_valid` never reset in the pixel loop (its stale
-  write after a core reset always meets a first contribution that overwrites
-  it) and a stuck case in the sequencer's `drain_stride` (read only when a
-  drain request is accepted, which never happens during a focus). Neither was
-  proved equivalent.
+- Two mutants survive, and no test that keeps to the interface can catch
+  either. Neither was proved equivalent within the check's time.
+  - `read_valid` never reset in the pixel loop. The reset synchronizer holds
+    the core in reset for two `clk` edges after `rst_n` rises, and at the
+    first edge `read_valid` takes `accept_valid`, which the reset holds low.
+    Its only loads, `data_valid` and the lane's busy flag, are held in reset
+    too, so every reset ends in the same state as in the design and no stale
+    write follows. Only `scan_mode` high, which bypasses the synchronizer,
+    with an `rst_n` pulse between two edges could leave it set, and the
+    interface allows neither in functional operation.
+  - The `last_issue` condition stuck at 1 for `drain_stride` in the
+    sequencer, which then reloads it in every focus cycle. The drain reads
+    `drain_stride` only when it accepts a request, a focus starts only with no
+    drain request pending or reading, nothing raises a request during a focus,
+    and the dwell setting changes only at an apply, outside the focus. The
+    value at the last issue is therefore the design's.
 - The kit's extra DRC rules were not run on the signed-off layout.
 - The placed design holds 39,119 cells against the planning figure of about
   32,000, mostly buffers for the Liberty fanout limit of 8 and hold repair
@@ -94,9 +106,11 @@ The test command, which CI runs through `bash .ci/run`, is
     make ci
 
 It runs `signoff run signoff/saft.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement, `signoff run --early` on the placed database and
-`make check`, which holds the placed design and the flow settings to the
-floorplan and scan targets. In a clean clone with 4 threads it took 9 min 12 s.
+the pixel latency check of `make latency`, the flow through placement,
+`signoff run --early` on the placed database and `make check`, which holds the
+placed design and the flow settings to the floorplan and scan targets. In a
+clean clone with 4 threads it took 9 min 12 s before the latency check was
+added, which takes about 16 s with 3 threads.
 
 Other targets:
 
@@ -109,6 +123,8 @@ Other targets:
 | `make macro-hold CORNER=slow` | hold slack at every SRAM input |
 | `make xcheck` | four-state simulation (Icarus) in which no control output may be unknown after reset |
 | `make scan-check` | scan shift simulation through all eight chains of the final netlist |
+| `make latency` | every bench run with each contribution followed from its lane's pixel loop to its bank write, at most 5 cycles |
+| `make latency-mutant` | the latency check on copies of the RTL whose bank write is one and two cycles late (5 must pass, 6 must fail) |
 | `python3 model/make_cases.py` | regenerates the testbench cases in tests/cases from the reference model |
 
 Build results go to build/, which a checkout does not hold.
