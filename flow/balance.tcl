@@ -28,11 +28,14 @@ proc balance_latest {net} {
   return $latest
 }
 
-# The clock net after a load pin, "sink" at a register or macro, empty at a dummy load
+# The clock net after a load pin, "sink" at a register or macro, empty at a dummy load or a diode
 proc balance_next {iterm} {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   set name [$master getName]
+  if {[$master getType] eq "CORE_ANTENNACELL"} {
+    return ""
+  }
   if {![dict exists $::balance_kind $name]} {
     set cell [lindex [get_lib_cells -quiet */$name] 0]
     if {[$master getType] eq "BLOCK" || $cell eq ""} {

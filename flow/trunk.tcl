@@ -91,10 +91,13 @@ while {[llength $level_nets] < $taps} {
   set level_nets $next
 }
 
-# Every sink of the root net moves to the nearest tap
+# Every sink of the root net moves to the nearest tap, and the port's antenna diode stays
 set pitch [expr {double($width) / $taps}]
 set moved 0
 foreach iterm $sinks {
+  if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+    continue
+  }
   lassign [$iterm getAvgXY] ok x y
   if {!$ok} {
     lassign [[$iterm getInst] getLocation] x y
