@@ -91,14 +91,25 @@ foreach bterm [$block getBTerms] {
   }
 
   # Diode beside the first cell; detailed placement below makes the site legal.
+  # A clock port's first cell comes with the tree, and the clk trunk puts it at the pin, so its
+  # diode goes to the core edge at the pin, which keeps the root net short.
   set box [$first getBBox]
+  set x [$box xMax]
+  set y [$box yMin]
+  set beside [$first getName]
+  if {$name in $clock_ports} {
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$diode_master getWidth], $pin_x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$diode_master getHeight], $pin_y))}]
+    set beside pin
+  }
   set diode [odb::dbInst_create $block $diode_master antenna_[regsub -all {[][]} $name _]]
   $diode setOrient [$first getOrient]
-  $diode setLocation [$box xMax] [$box yMin]
+  $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
   incr placed
-  puts [format "antenna: %-20s gate %8.4f um2, %8.0f um, diode beside %s" $name $gate_area $length [$first getName]]
+  puts [format "antenna: %-20s gate %8.4f um2, %8.0f um, diode beside %s" $name $gate_area $length $beside]
 }
 
 # Supplies and legal sites

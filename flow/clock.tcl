@@ -1,5 +1,15 @@
 # After the clock tree: port budgets follow the built tree, then timing repair
 
+# Port diodes that trunk.tcl kept off the tree
+# The connection bypasses the estimator, which stops the next repair with EST-0104 until the
+# parasitics are estimated again.
+set block [ord::get_db_block]
+foreach entry $::trunk_port_diodes {
+  lassign $entry diode port
+  [[$block findInst $diode] findITerm A] connect [[$block findBTerm $port] getNet]
+}
+estimate_parasitics -placement
+
 # Clock nets over the fanout limit
 # The tree builder can give a tap's first buffer 16 loads (tap 15 in run 04). Its loads are split
 # into groups of eight behind buffers of their own, so that each load gets the same extra stage.

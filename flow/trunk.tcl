@@ -126,10 +126,19 @@ while {[llength $queue]} {
     }
   }
 }
+# The tree builder takes an antenna diode on a root net for a sink and moves it to a leaf, so the
+# other clocks' port diodes are taken off here and go back on the port net in clock.tcl.
+set ::trunk_port_diodes {}
 foreach other [all_clocks] {
   if {$other ne $clock} {
     set other_port [$block findBTerm [get_full_name [lindex [get_property $other sources] 0]]]
     lappend tree_nets [[$other_port getNet] getName]
+    foreach iterm [[$other_port getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend ::trunk_port_diodes [list [[$iterm getInst] getName] [$other_port getName]]
+        $iterm disconnect
+      }
+    }
   }
 }
 puts "trunk: [llength $tree_nets] nets for the tree builder"
