@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 # Inputs of each stage
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL) flow/config.mk constraints/func.sdc constraints/saft.sdc
 FLOORPLAN_INPUTS := flow/setup.tcl flow/tracks.tcl flow/route.tcl flow/scan.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/pins.tcl flow/global_place.tcl flow/stitch.tcl flow/ties.tcl flow/place.tcl
+PLACE_INPUTS := flow/pins.tcl flow/global_place.tcl flow/stitch.tcl flow/ties.tcl flow/place.tcl flow/antenna.tcl
 CTS_INPUTS := flow/trunk.tcl flow/clock.tcl flow/balance.tcl
 ROUTE_INPUTS := flow/eco.tcl flow/extract.tcl
 
@@ -123,7 +123,10 @@ views: $(RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)
 	$(ORFS) do-generate_abstract CORNERS=slow
 	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/saft_slow.lib $(RESULTS)/saft_fast.lib $(RESULTS)/saft.lef $(VIEWS)/
+	cp $(RESULTS)/saft_slow.lib $(RESULTS)/saft_fast.lib $(VIEWS)/
+	$(ORFS) run RUN_SCRIPT=scripts/lef_antenna.tcl RUN_LOG_NAME_STEM=views_antenna \
+		SAFT_LEF_IN=$(abspath $(RESULTS))/saft.lef SAFT_LEF_OUT=$(abspath $(VIEWS))/saft.lef \
+		SAFT_ANTENNA_CSV=$(abspath $(VIEWS))/saft_antenna.csv
 	cp $(RESULTS)/6_final.gds $(VIEWS)/saft.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/saft.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/saft.spef

@@ -58,6 +58,9 @@ export TNS_END_PERCENT = 100
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.15
+# An input whose gates allow less than this much chip-level Metal2 to Metal5 wire, in um, gets a
+# diode. It is the block's half perimeter of 4.6 mm, rounded up.
+export SAFT_ANTENNA_LENGTH = 5000
 
 # Clock tree
 # The Liberty fanout limit of 8 binds the tree's leaves and root too.
