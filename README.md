@@ -75,6 +75,7 @@ Documents
 | doc/specification.rst | the design, floorplan, clocking, sizes and margins, verification plan |
 | doc/interface.rst | ports, registers, stream and ring formats, resets, where requests meet |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
+| doc/integration.rst | views, pins, supplies, clocks, port budgets, resets and scan for placing the block in the SoC |
 | runs/runs.rst | table of runs and the records of those that decided something |
 
 Tools
