@@ -134,6 +134,24 @@ views: $(RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=scripts/write_sdc.tcl RUN_LOG_NAME_STEM=views_shift SAFT_MODE=shift SAFT_VIEWS=$(abspath $(VIEWS))
 	ls -l $(VIEWS)
 
+# Hand-off views held to the final database and the functional port budgets
+CHECK_VIEWS := $(WORK)/check_views
+.PHONY: check-views check-views-bad pin-table
+check-views:
+	mkdir -p $(CHECK_VIEWS)
+	$(ORFS) run RUN_SCRIPT=scripts/view_reference.tcl RUN_LOG_NAME_STEM=view_reference_slow CORNERS=slow SAFT_CHECK=$(abspath $(CHECK_VIEWS))
+	$(ORFS) run RUN_SCRIPT=scripts/view_reference.tcl RUN_LOG_NAME_STEM=view_reference_fast CORNERS=fast SAFT_CHECK=$(abspath $(CHECK_VIEWS))
+	python3 scripts/check_views.py $(CHECK_VIEWS) $(VIEWS)/saft.lef $(VIEWS)/saft_slow.lib $(VIEWS)/saft_fast.lib
+
+# The view check and the pin table on edited copies of the views, each of which they must refuse
+check-views-bad:
+	scripts/check_views_bad.sh $(CHECK_VIEWS) $(VIEWS) $(CHECK_VIEWS)/bad
+
+# Pin table of doc/integration.rst, from the LEF of the run named
+PIN_TABLE_RUN ?= 08
+pin-table:
+	python3 scripts/pin_table.py $(VIEWS)/saft.lef doc/integration.rst --run $(PIN_TABLE_RUN)
+
 # Everything from a clean checkout to GDS, the hand-off views, the project's own checks and the
 # whole sign-off run
 signoff: views
@@ -143,6 +161,9 @@ signoff: views
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) latency || status=1; \
+	$(MAKE) check-views || status=1; \
+	$(MAKE) macro-hold CORNER=slow || status=1; \
+	$(MAKE) macro-hold CORNER=fast || status=1; \
 	signoff run signoff/saft.toml -j $(CI_JOBS) || status=1; \
 	exit $$status
 

@@ -15,6 +15,7 @@ read_sdc constraints/func.sdc
 
 # Worst hold slack and the spread by pin kind, for each macro
 set total 0
+set missed 0
 set unconstrained 0
 foreach inst [get_cells -hierarchical *] {
   if {![string match RM_IHPSG13_* [get_property $inst ref_name]]} {
@@ -39,6 +40,15 @@ foreach inst [get_cells -hierarchical *] {
   }
   dict for {kind slack} $worst {
     puts [format "%-45s %-12s hold slack %7.3f ns" [get_full_name $inst] $kind $slack]
+    if {$slack < 0} {
+      incr missed
+    }
   }
 }
 puts "macro inputs timed: $total, held constant or untimed: $unconstrained"
+if {$total == 0} {
+  error "no SRAM input was timed"
+}
+if {$missed} {
+  error "$missed SRAM input groups miss hold at $::env(SAFT_CORNER)"
+}

@@ -50,5 +50,8 @@ foreach pin $sums {
 puts [format "pixel loop: %d sum registers, worst setup slack %.3f ns" [llength $sums] $worst]
 report_checks -path_delay max -corner slow -to $sums -group_path_count 4 -endpoint_path_count 1 -format end
 report_checks -path_delay max -corner slow -to $sums -fields {fanout cap slew} -digits 3
+if {$worst < 0} {
+  error [format "pixel loop misses setup at slow by %.3f ns" [expr {-$worst}]]
+}
 
 report_design_area
