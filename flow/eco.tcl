@@ -82,3 +82,15 @@ if {$changed > 0} {
   detailed_route {*}$::all_args
   check_placement -verbose
 }
+
+# Antenna repair again
+# The flow repairs antennas before this stage, and the nets routed again here can break the rule anew
+# (run 08a left a drain net at a ratio of 246 on Metal3).
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 5} {
+  repair_antennas
+  detailed_route {*}$::all_args
+  incr antenna_rounds
+}
+puts "eco: $antenna_rounds rounds of antenna repair"
+
