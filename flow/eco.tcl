@@ -57,6 +57,61 @@ puts "eco: $sram_buffers SRAM outputs buffered"
 # Sign-off reads the slow corner with 12% more wire capacitance than this extraction, so the repair
 # keeps the flow's margins below the limits
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Strength-1 drivers near their load limit
+# repair_design finds these nets over the margin and leaves them, and sign-off then read two of them
+# at 303.9 fF against 300 fF (run 08r: the img_data[46] output buffer and a drain buffer flop, each
+# 900 to 1,300 um from its far load). Any strength-1 driver whose extracted load is over 80% of its
+# 300 fF limit is sized up to strength 2, which has twice the limit in the same row.
+set sized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master_name [[$inst getMaster] getName]
+  if {![string match *_1 $master_name] || [string match *clk* $master_name]} {
+    continue
+  }
+  set stronger [[ord::get_db] findMaster [string range $master_name 0 end-1]2]
+  if {$stronger eq "NULL" || [lsearch -exact $::env(DONT_USE_CELLS) [$stronger getName]] >= 0} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set farthest 0
+  foreach load [$net getITerms] {
+    lassign [$load getAvgXY] found x y
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  foreach port [$net getBTerms] {
+    lassign [$port getFirstPinLocation] found x y
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$farthest < 400 * $dbu} {
+    continue
+  }
+  # The body runs outside this procedure, so the net's name goes through a global.
+  set ::eco_net_name [$net getName]
+  with_output_to_variable text {report_net -corner slow -digits 4 $::eco_net_name}
+  if {![regexp {Total capacitance: ([0-9.]+-)?([0-9.]+)} $text -> low load]} {
+    error "eco: no capacitance reported for [$net getName]"
+  }
+  if {$load > 0.8 * 0.3} {
+    puts [format "eco: %s %s drives %.1f fF, sized to %s" [$inst getName] $master_name [expr {$load * 1000}] [$stronger getName]]
+    $inst swapMaster $stronger
+    incr sized
+  }
+}
+puts "eco: $sized strength-1 drivers sized up"
 detailed_placement
 
 # Wires of every net on a new, resized or moved cell are routed again
