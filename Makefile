@@ -164,7 +164,7 @@ signoff: views
 	$(MAKE) check-views || status=1; \
 	$(MAKE) macro-hold CORNER=slow || status=1; \
 	$(MAKE) macro-hold CORNER=fast || status=1; \
-	signoff run signoff/saft.toml -j $(CI_JOBS) || status=1; \
+	signoff run signoff/saft.toml --release -j $(CI_JOBS) || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules on the final GDS. A release of this size leaves them out and they take about

@@ -580,6 +580,14 @@ The north edge carries the 19 record stream pins. The south channel carries
 126 pins, which are 68 of the image stream, 38 of the ring, ``clk``,
 ``rst_n`` and 18 scan pins. No pin goes on the east or west edge.
 
+A chip-level net into one of our inputs sees only the gates behind the pin,
+and the abstract carries no antenna figures unless we add them. An input
+buffer has 0.18 um2 of gate, so at the kit's ratio of 200 a chip could run no
+more than 181 um of Metal2 to Metal5 into it. Every signal input therefore
+gets an antenna diode (``sg13g2_antennanp``) beside its input buffer, or at
+the pin for the two clocks, and the LEF of the hand-off views gives each
+signal pin's gate and diffusion area.
+
 Signals route on Metal1 to Metal5. The power grid uses Metal5, TopMetal1 and
 TopMetal2, with Metal5 straps crossing each macro's Metal4 supply pins. Static
 IR drop is at most 2% on each rail, measured from the block's supply pins.

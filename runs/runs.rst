@@ -91,10 +91,51 @@ slack of either corner, area is the standard-cell area with the seven macros
      - 0 (deck)
      - 39,119
      - 0.828
+   * - 08a
+     - ``0557b63``
+     - GDS, whole sign-off: antenna, record
+     - +0.970
+     - 0
+     - +0.094
+     - 0
+     - 0 (deck)
+     - 39,098
+     - 0.828
+   * - 08
+     - ``d6c3a87``
+     - GDS, one antenna net in the flow's check
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - 08r
+     - ``de264af``
+     - GDS, whole sign-off: electrical
+     - +0.460
+     - 0
+     - +0.097
+     - 0
+     - 0 (deck)
+     - 39,106
+     - 0.827
+   * - 09
+     - ``f7f6f08``
+     - GDS, SIGNOFF PASS
+     - +0.460
+     - 0
+     - +0.097
+     - 0
+     - 0 (deck)
+     - 39,106
+     - 0.827
 
 Records: `Run 01 <01-first-placement.rst>`_, `Run 02 <02-first-route.rst>`_,
 `Run 03 <03-margins-and-ties.rst>`_, `Run 04 <04-clock-trunk.rst>`_,
-`Run 06 <06-frozen-rtl.rst>`_ and `Run 07 <07-sram-outputs.rst>`_. Figures of
-runs 04, 06 and 07 are sign-off's, the others the flow's where marked.
-``runs/signoff.csv`` holds the main figures of run 07, written by
+`Run 06 <06-frozen-rtl.rst>`_, `Run 07 <07-sram-outputs.rst>`_,
+`Runs 08a, 08 and 08r <08-framing-and-antennas.rst>`_ and `Run 09 <09-release.rst>`_. Figures of
+runs 04, 06, 07, 08a, 08r and 09 are sign-off's, the others the flow's where
+marked. ``runs/signoff.csv`` holds the main figures of run 09, written by
 ``signoff run --record``.

@@ -1,0 +1,97 @@
+Run 09: strength-1 drivers sized up, SIGNOFF PASS, release 1.0
+================================================================
+
+Commit ``f7f6f08`` for the flow, restarted from the clock tree database of
+run 08r, since only the routed-design repair changed. The repair sized nine
+strength-1 drivers with extracted loads of 241 to 272 fF to strength 2, among
+them the two that run 08r's sign-off read at 303.9 and 303.6 fF, and one
+round of antenna repair after its routing left 0 violations. The route and
+final stages took 1 h 32 min on 8 threads, with another flow and the extra
+DRC rules running beside them.
+
+The sign-off run with ``--record`` from the project's own checkout:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS saft: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The worst setup path at slow in ``func`` is lane 1's pixel loop, from
+``data_forward`` to ``bank_write_data[0]``, at +0.460 ns. The saturation
+select drives the lane's result bits through one weak cell:
+
+.. code-block:: text
+
+     7  155.2235    2.1017    1.7112   10.4731 v u_lane[1].u_unit/u_loop/_2576_/Y (sg13g2_nand3b_1)
+     8   74.9644    0.2332    0.7233   11.1964 v u_lane[1].u_unit/u_loop/place15597/X (sg13g2_buf_2)
+                                        0.4600   slack (MET)
+
+That ``nand3b_1`` takes 1.71 ns of the path at a 2.10 ns slew, so the loop
+is limited by its drive, not by the depth of its adder and compare (about
+5.7 ns of cells). In run 07 the worst path ran from lane 0's range bin to the
+store's window select at +0.795 ns, and the loop had +1.718 ns with the
+flow's extraction. Here the flow's extraction gives the loop +0.844 ns
+(``make timing STAGE=6_final``), so sign-off's extraction and 5% variation
+take 0.38 ns off it.
+
+The worst hold path at fast runs from lane 0's ``bank_write_data[0]`` to its
+image bank's ``B_DIN[0]`` at +0.097 ns. It is limited by the macro's hold
+time of 0.363 ns against a clock that reaches the macro 0.11 ns after the
+flop. One ``dlygate4sd3_1`` from hold repair carries it:
+
+.. code-block:: text
+
+     5   37.6142    0.1023    0.1777    1.2428 ^ u_lane[0].u_unit/u_loop/bank_write_data[0]$_DFF_P_/Q (sg13g2_sdfrbp_1)
+     1   13.2297    0.0471    0.2908    1.5336 ^ u_lane[0].u_unit/u_bank/hold20308/X (sg13g2_dlygate4sd3_1)
+                              0.3626    1.4984   library hold time
+                                        0.0975   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 07
+     - Run 09
+   * - setup slack at slow
+     - +0.795 ns
+     - +0.460 ns
+   * - hold slack (fast)
+     - +0.067 ns
+     - +0.097 ns
+   * - clock latency and skew at slow
+     - 2.43 ns, 0.165 ns
+     - 2.56 ns, 0.195 ns
+   * - IR drop, VDD and VSS
+     - 0.121%, 0.145%
+     - 0.147%, 0.113%
+   * - power at typ
+     - 58.3 mW
+     - 58.4 mW
+   * - placed cells and cell area
+     - 39,119, 828,462 um2
+     - 39,106, 827,038 um2
+   * - wire length
+     - 2.369 m
+     - 2.434 m
+   * - die
+     - 3,533.96 x 1,034.70 um
+     - 3,534.05 x 1,034.73 um
+
+Own checks on this database, all passed: ``make check`` (145 of 145 pins in
+place, core 3,498.7 x 997.9 um, 56.8% of the core in cells and macros),
+``make timing STAGE=6_final`` (loop +0.844 ns), ``make macro-hold`` (at least
++0.265 ns at slow and +0.111 ns at fast on all 331 timed SRAM inputs),
+``make scan-check`` (8 chains, 6,210 flops, 0 errors), ``make xcheck``,
+``make latency`` (worst 4 cycles over the 12 runs) and ``make check-views``
+(29 of 29).
+
+The die came out one 0.48 um site wider than at the RTL freeze, because the
+floorplan sizes the core from the synthesized area and ``img_first`` added a
+flop and a port. It stays within the locked bound of 3,657,000 um2.
+
+The kit's extra DRC rules were started with ``make drc-extra`` on run 08r's GDS before run 09 existed, and had not finished when this record was written. They have not been run on run 09's GDS.
+
+A fresh clone of ``f7f6f08`` (``git clone`` into an empty folder, then ``make signoff``) rebuilt every stage. Its ``6_final.def`` and ``6_final.v`` were identical to run 09's; the GDS files differ only in their time stamps. That clone was stopped after the final stage, to run ``make signoff`` again at the release commit.

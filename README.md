@@ -11,73 +11,102 @@ from synthesis to GDS, the sign-off configuration and the run records.
 
 ![Layout of the routed block](runs/layout.png)
 
-The picture shows the routed block of run 07 (3,498 x 998 um core): four image
+The picture shows the routed block of run 09 (3,498 x 998 um core): four image
 banks along the south edge, the record banks and the warp table along the north
 edge, and the logic between them.
 
 Status
 ------
 
-The design is **signed off**: `signoff run signoff/saft.toml` gave
-`SIGNOFF PASS saft: 30 passed; not applicable: frozen, rebuilt, levels, faults`
-on the layout of run 07 (runs/07-sram-outputs.rst). The RTL is frozen at commit
-`a572dab`, the layout was built by the flow of commit `c7fc938`, and the
-sign-off run was made at commit `d9a55a1`, whose runs/signoff.csv it matched.
-As the configuration allows for a design of this size, the run left out the
-kit's extra DRC rules, which took two hours on run 03's layout and found no
-marker there. They were not run on the signed-off layout.
+This is **release 1.0** of the block. Its layout is run 09
+(runs/09-release.rst), built by the flow of commit `f7f6f08` from the RTL of
+commit `0557b63`, which adds `img_first` to the RTL frozen at `a572dab`.
+`signoff run signoff/saft.toml --record` gave
+`SIGNOFF PASS saft: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`
+on it, and runs/signoff.csv holds that run's figures. The project's own checks
+passed on the same database: `make check`, `timing`, `xcheck`, `scan-check`,
+`latency`, `check-views` and `macro-hold` at both corners. Every figure below
+is from run 09 unless its row says otherwise.
+
+A fresh clone of commit `f7f6f08`, which `make signoff` rebuilt from an empty build folder up to the final stage, gave a DEF and a netlist identical to run 09's.
+
+Not run on the released layout: the kit's extra DRC rules, which a release of
+this size leaves out. They were started on run 08r's GDS, which differs from run 09's by the nine resized drivers and their rerouted nets, and had not finished at this commit. They have not been run on run 09's GDS.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| throughput | at most 1,200 cycles a record | 1,189 cycles | bench, workload run |
-| pixel latency | at most 5 cycles from acceptance | 4 cycles, worst of 650,896 contributions over the 11 bench runs at c93976c | `make latency` |
-| results | bit for bit with the reference model | 15 of 15 bench runs pass, also on the synthesized and final netlists | bench, gatesim |
-| setup at slow, func | met at 10 ns with 5% OCV and 0.3 ns uncertainty | +0.795 ns | slack |
-| hold, func | met at slow and fast | +0.293 ns slow, +0.067 ns fast | slack |
-| shift mode | both clocks at 40 ns | setup +6.33 ns, hold +0.067 ns | slack |
-| pixel loop at slow | met | +1.718 ns | `make timing STAGE=6_final` |
-| clock | `clk` from the south centre on an east-west trunk | latency 2.43 ns, skew 0.165 ns, port-register skew 0.068 ns at slow | clocks |
-| slew, load, fanout | Liberty limits | 0 pins over | electrical |
-| static IR drop | at most 2% per rail | 0.121% VDD, 0.145% VSS | ir |
-| power | reported | 58.3 mW at typ on the workload run (clock 19.8, macros 21.8) | power |
-| DRC and LVS | no marker, clean | 0 markers from 590 rules, LVS clean | drc, lvs |
-| routing | signals Metal1 to Metal5 | 0 violations, nothing above Metal5, 2.369 m of wire | routing |
-| outline | about 3.5:1 at 52% starting utilization | core 3,498.24 x 997.92 um (3.51:1), die 3,533.96 x 1,034.70 um | placement, `make check` |
-| pin edges | `rec_*` north, the rest south | 144 of 144 in place | `make check` |
-| size | about 32,000 cells | 29,635 at synthesis, 39,119 placed, 0.828 mm2 | synthesis, placement |
-| scan | 8 chains, chain 7 on `ring_clk` | 8 chains of 6,209 flops shift cleanly | `make scan-check` |
+| throughput | at most 1,200 cycles a record | 1,189 cycles | bench, workload run, run 09 |
+| pixel latency | at most 5 cycles from acceptance | 4 cycles, worst of 708,240 contributions over the 12 bench runs | `make latency`, run 09 |
+| results | bit for bit with the reference model | 12 of 12 bench runs pass, also on the synthesized and final netlists | bench, gatesim, run 09 |
+| image framing | a receiver frames columns from the ports after a core reset | framing run passes with 5 cut columns discarded | bench, run 09 |
+| setup at slow, func | met at 10 ns with 5% OCV and 0.3 ns uncertainty | +0.460 ns, lane 1's pixel loop | slack, run 09 |
+| hold, func | met at slow and fast | +0.311 ns slow, +0.097 ns fast; SRAM inputs at least +0.265 ns slow and +0.111 ns fast (`make macro-hold`) | slack, run 09 |
+| shift mode | both clocks at 40 ns | setup +6.78 ns, hold +0.104 ns | slack, run 09 |
+| pixel loop at slow | met | +0.460 ns at sign-off; +0.844 ns with the flow's extraction | `make timing STAGE=6_final`, run 09 |
+| clock | `clk` from the south centre on an east-west trunk | latency 2.56 ns, skew 0.195 ns, port-register skew 0.079 ns at slow | clocks, run 09 |
+| slew, load, fanout | Liberty limits | 0 pins over; worst slew 0.560 ns against 0.595 ns at an SRAM address pin | electrical, run 09 |
+| antennas | no net over the kit's ratios; inputs protected for chip wiring | 0 nets over; a diode on each of the 51 inputs, gate and diffusion areas of every signal pin in the LEF | antenna, run 09 |
+| static IR drop | at most 2% per rail | 0.147% VDD, 0.113% VSS | ir, run 09 |
+| power | reported | 58.4 mW at typ on the workload run (clock 19.8, macros 21.8) | power, run 09 |
+| DRC and LVS | no marker, clean | 0 markers from 590 rules, LVS clean (369,481 instances, 147 ports) | drc, lvs, run 09 |
+| routing | signals Metal1 to Metal5 | 0 violations, nothing above Metal5, 2.434 m of wire | routing, run 09 |
+| outline | fixed at RTL freeze, die at most 3,657,000 um2 | core 3,498.72 x 997.92 um (3.51:1), die 3,534.05 x 1,034.73 um (3,656,765 um2), one 0.48 um site wider than at the freeze | placement, goals, `make check`, run 09 |
+| pin edges | `rec_*` north, the rest south | 145 of 145 in place | `make check`, run 09 |
+| size | about 32,000 cells | 29,577 at synthesis, 39,106 placed, 0.827 mm2 | synthesis, placement, run 09 |
+| scan | 8 chains, chain 7 on `ring_clk` | 8 chains of 6,210 flops shift cleanly | `make scan-check`, run 09 |
 | four-state start | no control output unknown after reset | pass, 3,750 cycles | `make xcheck` |
-| coverage | at least 90% | lines 99.5%, branches 99.3% | coverage |
-| mutants | caught | 29 of 30 caught, 2 proved equivalent | mutants |
+| coverage | at least 90% | lines 99.5%, branches 99.3% | coverage, run 09 |
+| mutants | at least 85% of all, 70% in control logic | 29 of 30 caught (96.7%; 2 others proved equivalent, 1 set aside), 19 of 20 in control logic (95%) | mutants, run 09 |
+| hand-off views | LEF and models agree with the database and the port budgets | 29 of 29 checks pass; 5 of 5 edited copies refused by `make check-views-bad` | `make check-views`, run 09 |
 
-Closed: the specification, interface and review table; the reference model
-and the testbench with its mutant and coverage checks in CI; the full-size RTL,
-frozen; the flow from synthesis to GDS with the floorplan, power grid, scan
-chains, east-west clock trunk and routed-design repair; the hand-off views;
-the four-state, scan shift and pixel latency simulations; the whole sign-off.
+The mutants check draws 30 mutants over all modules and 20 in control logic.
+Its report names two survivors, and no test that keeps to the interface can
+catch either. Neither was proved equivalent within the check's time.
+
+- `u_lane[2].u_unit.u_loop.read_valid is never reset` (rtl/saft_pixel_loop.sv).
+  The reset synchronizer holds the core in reset for two `clk` edges after
+  `rst_n` rises, and at the first edge `read_valid` takes `accept_valid`, which
+  the reset holds low. Its only loads, `data_valid` and the lane's busy flag,
+  are held in reset too, so every reset ends in the same state as in the design
+  and no stale write follows. Only `scan_mode` high, which bypasses the
+  synchronizer, with an `rst_n` pulse between two edges could leave it set, and
+  the interface allows neither in functional operation.
+- `the case match for 'if (last_issue) begin' stuck at 1, in the logic of
+  u_sequencer.drain_stride` (rtl/saft_sequencer.sv). The sequencer then reloads
+  `drain_stride` in every focus cycle. The drain reads it only when it accepts
+  a request, a focus starts only with no drain request pending or reading,
+  nothing raises a request during a focus, and the dwell setting changes only
+  at an apply, outside the focus. The value at the last issue is therefore the
+  design's. A probe over every bench run found no cycle with a drain request
+  during a focus.
+
+Closed: the specification, interface and review table (20 rows); the
+reference model and the testbench with its framing, pixel latency, mutant and
+coverage checks in CI; the RTL, frozen with one change since (`img_first`);
+the flow from synthesis to GDS with the floorplan, power grid, scan chains,
+east-west clock trunk, input antenna diodes and routed-design repair; the
+hand-off views with antenna figures and their check; the integration notes;
+the four-state and scan shift simulations; the whole sign-off.
 
 Open:
 
-- Two mutants survive, and no test that keeps to the interface can catch
-  either. Neither was proved equivalent within the check's time.
-  - `read_valid` never reset in the pixel loop. The reset synchronizer holds
-    the core in reset for two `clk` edges after `rst_n` rises, and at the
-    first edge `read_valid` takes `accept_valid`, which the reset holds low.
-    Its only loads, `data_valid` and the lane's busy flag, are held in reset
-    too, so every reset ends in the same state as in the design and no stale
-    write follows. Only `scan_mode` high, which bypasses the synchronizer,
-    with an `rst_n` pulse between two edges could leave it set, and the
-    interface allows neither in functional operation.
-  - The `last_issue` condition stuck at 1 for `drain_stride` in the
-    sequencer, which then reloads it in every focus cycle. The drain reads
-    `drain_stride` only when it accepts a request, a focus starts only with no
-    drain request pending or reading, nothing raises a request during a focus,
-    and the dwell setting changes only at an apply, outside the focus. The
-    value at the last issue is therefore the design's.
-- The kit's extra DRC rules were not run on the signed-off layout.
-- The placed design holds 39,119 cells against the planning figure of about
+- The two mutant survivors above, which no test at the ports can catch.
+- The outline came out one 0.48 um placement site wider than at the RTL
+  freeze, because the floorplan sizes the core from the synthesized area and
+  `img_first` added a flop and a port. The die, 3,656,765 um2, is within the
+  locked bound of 3,657,000 um2. Giving the flow the frozen core area
+  explicitly would hold it exactly.
+- The kit's extra DRC rules have not been run on the released GDS (see Status).
+- The placed design holds 39,106 cells against the planning figure of about
   32,000, mostly buffers for the Liberty fanout limit of 8 and hold repair
-  (doc/specification.rst, Floorplan).
+  (*Crimson-SAFT specification*, Floorplan).
+- No chip-level placement, routing or timing has been run with the views.
+
+Release 1.0 contains the RTL, the testbench with its cases and reference
+model, the constraints of both modes, the flow scripts, the sign-off
+configuration and the documents. `make views` builds the GDS, the LEF with
+antenna figures, the slow and fast Liberty models, the netlist, the SPEF and
+the SDC of both modes from them (*Crimson-SAFT integration*, Views).
 
 Documents
 ---------
@@ -109,22 +138,26 @@ The test command, which CI runs through `bash .ci/run`, is
 It runs `signoff run signoff/saft.toml --only lock,design,bench,coverage,mutants`,
 the pixel latency check of `make latency`, the flow through placement,
 `signoff run --early` on the placed database and `make check`, which holds the
-placed design and the flow settings to the floorplan and scan targets. In a
-clean clone with 4 threads it took 9 min 12 s before the latency check was
-added, which takes about 16 s with 3 threads.
+placed design and the flow settings to the floorplan and scan targets. CI took
+7 min 21 s at commit `c1a640e`, before the latency check (about 25 s) was
+added.
 
 Other targets:
 
 | Target | What it does |
 | --- | --- |
 | `make place`, `cts`, `route`, `final` | the flow up to that stage; a stage reruns when the content of its inputs changes |
-| `make views` | hand-off views in build/flow/views: GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC of `func` and `shift` |
-| `make signoff` | everything from a clean checkout to GDS, the views, the project's own checks and the whole sign-off run |
-| `make timing STAGE=...` | setup and hold at both corners and the pixel loop's slack at slow |
-| `make macro-hold CORNER=slow` | hold slack at every SRAM input |
+| `make views` | hand-off views in build/flow/views: GDS, LEF with antenna figures, slow and fast Liberty, netlist, SPEF, SDC of `func` and `shift` |
+| `make signoff` | everything from a clean checkout to GDS, the views, the project's own checks (`check`, `timing`, `xcheck`, `scan-check`, `latency`, `check-views`, `macro-hold` at both corners) and the whole sign-off run with `--release` |
+| `make timing STAGE=...` | setup and hold at both corners and the pixel loop's slack at slow, failing if the loop misses |
+| `make macro-hold CORNER=slow` | hold slack at every SRAM input, failing on a miss |
 | `make xcheck` | four-state simulation (Icarus) in which no control output may be unknown after reset |
 | `make scan-check` | scan shift simulation through all eight chains of the final netlist |
 | `make latency` | every bench run with each contribution followed from its lane's pixel loop to its bank write, at most 5 cycles |
+| `make check-views` | the LEF against the final database, and each Liberty model's arcs against the port budgets at slow and fast |
+| `make check-views-bad` | the view check and the pin table on edited copies of the views, each of which they must refuse |
+| `make pin-table` | the pin tables of doc/integration.rst from the built LEF |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS, which a release of this size leaves out (about two hours) |
 | `make latency-mutant` | the latency check on copies of the RTL whose bank write is one and two cycles late (5 must pass, 6 must fail) |
 | `python3 model/make_cases.py` | regenerates the testbench cases in tests/cases from the reference model |
 
