@@ -92,6 +92,23 @@ The die came out one 0.48 um site wider than at the RTL freeze, because the
 floorplan sizes the core from the synthesized area and ``img_first`` added a
 flop and a port. It stays within the locked bound of 3,657,000 um2.
 
-The kit's extra DRC rules were started with ``make drc-extra`` on run 08r's GDS before run 09 existed, and had not finished when this record was written. They have not been run on run 09's GDS.
+The kit's extra DRC rules were started with ``make drc-extra`` on run 08r's
+GDS before run 09 existed. Four of the six extra rule decks had finished with
+no marker, and two were still running after 2 h 40 min when this record was
+written, so the check has no result. They have not been run on run 09's GDS.
 
-A fresh clone of ``f7f6f08`` (``git clone`` into an empty folder, then ``make signoff``) rebuilt every stage. Its ``6_final.def`` and ``6_final.v`` were identical to run 09's; the GDS files differ only in their time stamps. That clone was stopped after the final stage, to run ``make signoff`` again at the release commit.
+A fresh clone of ``f7f6f08`` (``git clone`` into an empty folder, then ``make signoff``) rebuilt every stage. Its ``6_final.def`` and ``6_final.v`` were identical to run 09's; the GDS files differ only in their time stamps. That clone was stopped after the final stage and pulled to the release
+commit ``fdde792``, which changed only records, documents and the Makefile's
+sign-off line. ``make signoff`` there rebuilt no stage, wrote the views and
+passed ``make check``, ``timing`` (loop +0.844 ns), ``xcheck``,
+``scan-check``, ``latency``, ``check-views`` and ``macro-hold`` at both
+corners, then ran the release:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS saft: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures equal run 09's (setup +0.460 ns, hold +0.097 ns, 58.40 mW,
+2.434 m of wire). The lock was not compared there, since that clone had no
+locked limits beside it.

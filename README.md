@@ -28,10 +28,22 @@ passed on the same database: `make check`, `timing`, `xcheck`, `scan-check`,
 `latency`, `check-views` and `macro-hold` at both corners. Every figure below
 is from run 09 unless its row says otherwise.
 
-A fresh clone of commit `f7f6f08`, which `make signoff` rebuilt from an empty build folder up to the final stage, gave a DEF and a netlist identical to run 09's.
+A fresh clone of commit `f7f6f08`, built by `make signoff` from an empty
+build folder through the final stage, gave a DEF and a netlist identical to
+run 09's. Pulled to the release commit `fdde792`, which changed only records,
+documents and the Makefile's sign-off line, the same clone ran `make signoff`
+again. It rebuilt no stage, wrote the views, passed every own check and ended
+in `signoff run --release` with
+`SIGNOFF PASS saft: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`
+and the record check within 2% of runs/signoff.csv (18 of 18 figures). The
+lock was not compared there, since that clone had no locked limits beside it.
 
 Not run on the released layout: the kit's extra DRC rules, which a release of
-this size leaves out. They were started on run 08r's GDS, which differs from run 09's by the nine resized drivers and their rerouted nets, and had not finished at this commit. They have not been run on run 09's GDS.
+this size leaves out. They were started with `make drc-extra` on run 08r's GDS, which differs from
+run 09's by the nine resized drivers and their rerouted nets. Four of the six
+extra rule decks had finished there with no marker, and two were still running
+after 2 h 40 min when this was written, so no result is claimed. They have not
+been run on run 09's GDS.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -138,9 +150,9 @@ The test command, which CI runs through `bash .ci/run`, is
 It runs `signoff run signoff/saft.toml --only lock,design,bench,coverage,mutants`,
 the pixel latency check of `make latency`, the flow through placement,
 `signoff run --early` on the placed database and `make check`, which holds the
-placed design and the flow settings to the floorplan and scan targets. CI took
-7 min 21 s at commit `c1a640e`, before the latency check (about 25 s) was
-added.
+placed design and the flow settings to the floorplan and scan targets. In a
+clean clone of `fdde792` with `CI=true`, an empty HOME and 4 jobs, beside two
+other runs, `bash .ci/run` passed in about 18 minutes.
 
 Other targets:
 
