@@ -167,11 +167,14 @@ signoff: views
 	signoff run signoff/saft.toml --release -j $(CI_JOBS) || status=1; \
 	exit $$status
 
-# The kit's extra DRC rules on the final GDS. A release of this size leaves them out and they take about
-# two hours here, so they run on their own from a copy of the configuration with the rules turned on.
+# The kit's extra DRC rules on the final GDS. A release of this size leaves them out, and on run 09's GDS
+# one deck took 2 h 32 min and the latch-up deck (LU.c, LU.c1) over the 3 h that the default patience of
+# 3 allows, so they run on their own from a copy of the configuration with the rules turned on and a
+# patience of 10.
+DRC_PATIENCE ?= 10
 drc-extra: $(RESULTS)/6_final.odb
 	mkdir -p build/signoff
-	sed -e '1i name = "saft"' -e 's/^extra_rules = false$$/extra_rules = true/' signoff/saft.toml > build/signoff/saft_extra.toml
+	sed -e '1i name = "saft"' -e '1i patience = $(DRC_PATIENCE)' -e 's/^extra_rules = false$$/extra_rules = true/' signoff/saft.toml > build/signoff/saft_extra.toml
 	grep -q '^extra_rules = true$$' build/signoff/saft_extra.toml
 	signoff run build/signoff/saft_extra.toml --only drc --out build/signoff/drc-extra -j $(CI_JOBS)
 

@@ -92,23 +92,82 @@ The die came out one 0.48 um site wider than at the RTL freeze, because the
 floorplan sizes the core from the synthesized area and ``img_first`` added a
 flop and a port. It stays within the locked bound of 3,657,000 um2.
 
-The kit's extra DRC rules were started with ``make drc-extra`` on run 08r's
-GDS before run 09 existed. Four of the six extra rule decks had finished with
-no marker, and two were still running after 2 h 40 min when this record was
-written, so the check has no result. They have not been run on run 09's GDS.
+Extra DRC rules
+---------------
 
-A fresh clone of ``f7f6f08`` (``git clone`` into an empty folder, then ``make signoff``) rebuilt every stage. Its ``6_final.def`` and ``6_final.v`` were identical to run 09's; the GDS files differ only in their time stamps. That clone was stopped after the final stage and pulled to the release
-commit ``fdde792``, which changed only records, documents and the Makefile's
-sign-off line. ``make signoff`` there rebuilt no stage, wrote the views and
-passed ``make check``, ``timing`` (loop +0.844 ns), ``xcheck``,
-``scan-check``, ``latency``, ``check-views`` and ``macro-hold`` at both
-corners, then ran the release:
+``make drc-extra`` ran the sign-off's ``drc`` check alone, with the kit's
+extra rules turned on, on run 09's GDS (commit ``5635faf``, 8 jobs, with the
+fresh clone below running beside it). The GDS matched the database (0 shapes
+missing, 0 cells differing), and the main decks gave no marker, as at
+sign-off. Each extra deck runs flat on one thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Rules
+     - Markers
+     - Time
+   * - extra0 (front-end rules: wells, implants, contacts, gates, resistors, devices, seal ring, pads)
+     - 179
+     - 0
+     - 2 h 32 min
+   * - extra1, extra2, extra3
+     - LU.a, LU.d, LU.d1
+     - 0, 0, 0
+     - 20, 25 and 17 min
+   * - extra4
+     - LU.c, LU.c1
+     - no result
+     - stopped at 3 h
+   * - extra5 (metal, via, fill and slot rules on Metal1 to TopMetal2)
+     - 88
+     - 0
+     - 11 min
 
 .. code-block:: text
 
-   PASS  record       18 of 18 items passed
-   SIGNOFF PASS saft: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   ERROR drc          2 of 3 items passed, 11505 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra4.log
+   SIGNOFF FAIL saft (not signed off): 0 passed; failed: drc; not run: lock, design, ...
 
-Its figures equal run 09's (setup +0.460 ns, hold +0.097 ns, 58.40 mW,
-2.434 m of wire). The lock was not compared there, since that clone had no
-locked limits beside it.
+So 270 extra rules gave no marker, and LU.c and LU.c1 (the largest extension
+of an abutted well or substrate tie beyond its contacts) have no result. The
+deck had run over 2 h 40 min without finishing on run 08r's GDS as well.
+``make drc-extra`` now writes ``patience = 10`` into its copy of the
+configuration, which allows each tool 10 hours; that rerun was started on run
+09's GDS and had not finished when this record was written.
+
+``make signoff`` from a fresh clone
+-----------------------------------
+
+A fresh clone of ``5635faf`` (``git clone`` into an empty folder, an empty
+build folder, ``make signoff`` on 8 threads with the default settings) rebuilt
+every stage from synthesis to GDS and wrote the views in 1 h 30 min, with the
+extra DRC rules running beside it. Its ``6_final.odb``, ``6_final.def`` and
+``6_final.v`` are identical to run 09's. Its ``6_final.spef`` differs only in
+the date of its header, and its GDS only in the dates of its library and cell
+records (compared with those dates set to zero). It then passed ``make check``
+(145 of 145 pins), ``timing`` (loop +0.844 ns), ``xcheck`` (3,750 cycles),
+``scan-check`` (8 chains, 6,210 flops), ``latency`` (worst 4 cycles over the
+12 runs), ``check-views`` and ``macro-hold`` (at least +0.265 ns at slow and
++0.111 ns at fast), and ended in the release run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1382 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS saft: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The whole ``make signoff`` took 1 h 58 min. Its figures equal run 09's
+(setup +0.460 ns, hold +0.097 ns, 58.40 mW, 2.434 m of wire, 1,189 cycles a
+record). The commits after ``5635faf`` change only records, documents, a
+comment in the sign-off configuration and the time-out of
+``make drc-extra``, which ``make signoff`` does not run.
+
+An earlier clone, built at ``f7f6f08`` and pulled to ``fdde792`` before
+running ``make signoff`` again, gave the same figures without rebuilding a
+stage; the lock was not compared there.

@@ -28,22 +28,28 @@ passed on the same database: `make check`, `timing`, `xcheck`, `scan-check`,
 `latency`, `check-views` and `macro-hold` at both corners. Every figure below
 is from run 09 unless its row says otherwise.
 
-A fresh clone of commit `f7f6f08`, built by `make signoff` from an empty
-build folder through the final stage, gave a DEF and a netlist identical to
-run 09's. Pulled to the release commit `fdde792`, which changed only records,
-documents and the Makefile's sign-off line, the same clone ran `make signoff`
-again. It rebuilt no stage, wrote the views, passed every own check and ended
-in `signoff run --release` with
-`SIGNOFF PASS saft: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`
-and the record check within 2% of runs/signoff.csv (18 of 18 figures). The
-lock was not compared there, since that clone had no locked limits beside it.
+`make signoff` was run once in a fresh clone of commit `5635faf`
+(`git clone`, an empty build folder, 8 threads). It rebuilt every stage from
+synthesis to GDS, wrote the views, passed every own check and ended in
+`signoff run --release` with
+`SIGNOFF PASS saft: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
+the lock (2 of 2) and the record check within 2% of runs/signoff.csv (18 of
+18 figures) among the 30. It took 1 h 58 min. Its final database, DEF and
+netlist are identical to run 09's, and its GDS and SPEF differ from run 09's
+only in their time stamps. The commits after `5635faf` change only records,
+documents, a comment in the sign-off configuration and the time-out of
+`make drc-extra`, which `make signoff` does not run.
 
-Not run on the released layout: the kit's extra DRC rules, which a release of
-this size leaves out. They were started with `make drc-extra` on run 08r's GDS, which differs from
-run 09's by the nine resized drivers and their rerouted nets. Four of the six
-extra rule decks had finished there with no marker, and two were still running
-after 2 h 40 min when this was written, so no result is claimed. They have not
-been run on run 09's GDS.
+The kit's extra DRC rules, which a release of this size leaves out, were run
+once with `make drc-extra` on run 09's GDS, beside the fresh clone. Five of
+their six decks finished with no marker: 270 rules, among them the latch-up
+rules LU.a, LU.d and LU.d1, the longest deck taking 2 h 32 min. The sixth,
+holding the latch-up rules LU.c and LU.c1, had not finished when the sign-off's
+time-out of 3 hours stopped it, so the run ended in
+`SIGNOFF FAIL saft (not signed off): 0 passed; failed: drc` and those two rules
+have no result. `make drc-extra` now gives the run a patience of 10 (10 hours);
+that rerun was started and had not finished when this was written. The extra
+rules are therefore not closed on the released layout.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -60,7 +66,7 @@ been run on run 09's GDS.
 | antennas | no net over the kit's ratios; inputs protected for chip wiring | 0 nets over; a diode on each of the 51 inputs, gate and diffusion areas of every signal pin in the LEF | antenna, run 09 |
 | static IR drop | at most 2% per rail | 0.147% VDD, 0.113% VSS | ir, run 09 |
 | power | reported | 58.4 mW at typ on the workload run (clock 19.8, macros 21.8) | power, run 09 |
-| DRC and LVS | no marker, clean | 0 markers from 590 rules, LVS clean (369,481 instances, 147 ports) | drc, lvs, run 09 |
+| DRC and LVS | no marker, clean | 0 markers from 590 rules, LVS clean (369,481 instances, 147 ports); extra rules: 0 markers from 270 rules, LU.c and LU.c1 not finished | drc, lvs, run 09; `make drc-extra` on run 09's GDS |
 | routing | signals Metal1 to Metal5 | 0 violations, nothing above Metal5, 2.434 m of wire | routing, run 09 |
 | outline | fixed at RTL freeze, die at most 3,657,000 um2 | core 3,498.72 x 997.92 um (3.51:1), die 3,534.05 x 1,034.73 um (3,656,765 um2), one 0.48 um site wider than at the freeze | placement, goals, `make check`, run 09 |
 | pin edges | `rec_*` north, the rest south | 145 of 145 in place | `make check`, run 09 |
@@ -108,7 +114,9 @@ Open:
   `img_first` added a flop and a port. The die, 3,656,765 um2, is within the
   locked bound of 3,657,000 um2. Giving the flow the frozen core area
   explicitly would hold it exactly.
-- The kit's extra DRC rules have not been run on the released GDS (see Status).
+- The kit's extra DRC rules LU.c and LU.c1 have no result on the released
+  GDS: their deck ran over the sign-off's 3-hour time-out (see Status). The
+  other 270 extra rules gave no marker there.
 - The placed design holds 39,106 cells against the planning figure of about
   32,000, mostly buffers for the Liberty fanout limit of 8 and hold repair
   (*Crimson-SAFT specification*, Floorplan).
@@ -169,7 +177,7 @@ Other targets:
 | `make check-views` | the LEF against the final database, and each Liberty model's arcs against the port budgets at slow and fast |
 | `make check-views-bad` | the view check and the pin table on edited copies of the views, each of which they must refuse |
 | `make pin-table` | the pin tables of doc/integration.rst from the built LEF |
-| `make drc-extra` | the kit's extra DRC rules on the final GDS, which a release of this size leaves out (about two hours) |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS, which a release of this size leaves out (more than three hours on run 09's GDS, with a patience of 10) |
 | `make latency-mutant` | the latency check on copies of the RTL whose bank write is one and two cycles late (5 must pass, 6 must fail) |
 | `python3 model/make_cases.py` | regenerates the testbench cases in tests/cases from the reference model |
 
