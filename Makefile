@@ -168,15 +168,29 @@ signoff: views
 	exit $$status
 
 # The kit's extra DRC rules on the final GDS. A release of this size leaves them out, and on run 09's GDS
-# one deck took 2 h 32 min and the latch-up deck (LU.c, LU.c1) over the 3 h that the default patience of
-# 3 allows, so they run on their own from a copy of the configuration with the rules turned on and a
-# patience of 10.
+# one deck took 2 h 32 min and the latch-up deck (LU.c, LU.c1) had not finished after 3 h, nor after
+# 3 h 10 min in a second run, so they run on their own from a copy of the configuration named saft-extra, with
+# the rules turned on and a patience of 10. The pending row saft-extra:drc covers that deck (drc-lu
+# below stands in for it).
 DRC_PATIENCE ?= 10
 drc-extra: $(RESULTS)/6_final.odb
 	mkdir -p build/signoff
-	sed -e '1i name = "saft"' -e '1i patience = $(DRC_PATIENCE)' -e 's/^extra_rules = false$$/extra_rules = true/' signoff/saft.toml > build/signoff/saft_extra.toml
+	sed -e '1i name = "saft-extra"' -e '1i patience = $(DRC_PATIENCE)' -e 's/^extra_rules = false$$/extra_rules = true/' signoff/saft.toml > build/signoff/saft_extra.toml
 	grep -q '^extra_rules = true$$' build/signoff/saft_extra.toml
 	signoff run build/signoff/saft_extra.toml --only drc --out build/signoff/drc-extra -j $(CI_JOBS)
+
+# The latch-up rules LU.c and LU.c1 alone, from the kit's extra deck in KLayout's deep (hierarchical)
+# mode: an own check that stands in while the sign-off's flat run of their deck has no result. The
+# layout is cut into windows of 400 um, each widened by 30 um, far more than the rules' 6 um reach
+# from a contact, so that a tie broken anywhere is whole in at least one window.
+# drc-lu-bad runs it on a small layout that breaks both rules, which it must refuse.
+PYTHON_EXE ?= python3
+.PHONY: drc-lu drc-lu-bad
+drc-lu: $(RESULTS)/6_final.odb
+	$(PYTHON_EXE) scripts/kit_rules.py $(RESULTS)/6_final.gds $(WORK)/drc_lu --rule LU.c --rule LU.c1 \
+	  --window 400 --halo 30 --jobs $(CI_JOBS) --threads 1
+drc-lu-bad:
+	$(PYTHON_EXE) scripts/kit_rules_bad.py $(WORK)/drc_lu_bad
 
 # Hold slack at every SRAM input, by corner
 CORNER ?= slow

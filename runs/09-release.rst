@@ -134,9 +134,58 @@ sign-off. Each extra deck runs flat on one thread:
 So 270 extra rules gave no marker, and LU.c and LU.c1 (the largest extension
 of an abutted well or substrate tie beyond its contacts) have no result. The
 deck had run over 2 h 40 min without finishing on run 08r's GDS as well.
-``make drc-extra`` now writes ``patience = 10`` into its copy of the
-configuration, which allows each tool 10 hours; that rerun was started on run
-09's GDS and had not finished when this record was written.
+
+A second run of ``make drc-extra`` on the same GDS (commit ``794893b``,
+patience 10, started at 14:01) repeated the first: the main decks and the
+extra decks extra0 (2 h 37 min), extra1 to extra3 and extra5 finished with no
+marker, and extra4, holding LU.c and LU.c1, was still running 3 h 10 min
+after it started, on one thread, when this record was written. The sign-off command
+runs each extra deck flat on one thread, so this deck cannot give a result
+within a working session on this layout. That is the pending row
+``saft-extra:drc`` (a 'tool:' row); ``make drc-extra`` now names its
+configuration ``saft-extra`` so that the row covers that run alone.
+
+LU.c and LU.c1 by an own check
+------------------------------
+
+``make drc-lu`` (scripts/kit_rules.py) stands in. It writes a run-time deck
+from the kit's extra deck, where the kit installs it, keeping only the
+LU.c and LU.c1 rule blocks and the 29 of the deck's 573 layer derivations that
+they need, and runs it with KLayout in deep (hierarchical) mode. On the whole
+layout in deep mode it had not finished after 1 h 35 min. In a 100 um square
+clipped from the logic, the abutted ties are the cells' supply-rail ties,
+merged along each row into strips as long as the clip. A 400 um square took
+2 min, and a band of 3,534 x 140 um had not finished after 7 min, which points
+to those strips, once they run the die's width, as the cause. So the script
+cuts the layout into 27 windows (a 9 x 3 grid of 393 x 345 um, each widened by
+30 um on every side) and runs the deck on each. The rules measure a tie from
+the contacts of the transistor that it abuts, and no further than 6 um, so
+that transistor, its contacts and the 6 um of tie around them lie whole in
+the widened area of the window that holds them. Cutting a tie strip at a
+window's edge can only take contacts away from the cut piece, which adds
+markers and hides none.
+
+.. code-block:: text
+
+   kit_rules: 2 of 252 rules and 29 of 573 layer derivations of .../sg13g2_maximal.drc, deep mode, 1 threads a run
+   kit_rules: 27 windows of at most 400 um, each with 30 um around it, 5 side by side
+         w0_0 ((0,0;422.671666667,374.908333333)): 0.2 min
+         ...
+         w2_8 ((3111.37333333,659.816666667;3534.045,1034.725)): 1.2 min
+   PASS  LU.c: 0 markers
+   PASS  LU.c1: 0 markers
+   kit_rules: PASS in 9.1 min
+
+That is ``make drc-lu`` with ``CI_JOBS=5``, beside other runs; the same
+script with 10 windows side by side gave the same result in 4.9 min.
+
+Each of the three SRAM masters, run alone and whole, also gave no marker for
+either rule. ``make drc-lu-bad`` builds a small layout with a PMOS and an NMOS
+whose abutted ties reach 25 um beyond the nearest contact, and a copy of it
+with ties 3 um long: the check refused the first on both rules, whole and in
+windows, and passed the second, whole. This is an own check and not the
+sign-off: the kit's two rules run in deep mode, not flat as the sign-off runs
+them, and over windows, not on the whole layout at once.
 
 ``make signoff`` from a fresh clone
 -----------------------------------
