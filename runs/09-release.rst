@@ -143,7 +143,11 @@ after it started, on one thread, when this record was written. The sign-off comm
 runs each extra deck flat on one thread, so this deck cannot give a result
 within a working session on this layout. That is the pending row
 ``saft-extra:drc`` (a 'tool:' row); ``make drc-extra`` now names its
-configuration ``saft-extra`` so that the row covers that run alone.
+configuration ``saft-extra`` so that the row covers that run alone. With the
+row in place, ``signoff run signoff/saft.toml --release`` on run 09's database
+at commit ``49d84ae`` gave
+``SIGNOFF PASS saft: 30 passed; not applicable: frozen, rebuilt, levels, faults``,
+with the lock (2 of 2) and the record (18 of 18) among the 30.
 
 LU.c and LU.c1 by an own check
 ------------------------------

@@ -39,7 +39,8 @@ netlist are identical to run 09's, and its GDS and SPEF differ from run 09's
 only in their time stamps. The commits after `5635faf` change only records,
 documents, a comment in the sign-off configuration, `make drc-extra` (its
 time-out and configuration name), the pending row of that run and the own
-check `make drc-lu`; `make signoff` runs neither target.
+check `make drc-lu`; `make signoff` runs neither `make drc-extra` nor
+`make drc-lu`.
 
 The kit's extra DRC rules, which a release of this size leaves out, were run
 on run 09's GDS with `make drc-extra`, twice. Five of their six decks finished
@@ -55,7 +56,10 @@ LU.c and LU.c1 rules alone, run by KLayout in deep mode over 27 windows of the
 layout with 30 um around each, gave 0 markers on run 09's GDS in 9 min (`make drc-lu`, 5 windows side by side), and
 `make drc-lu-bad` shows it refusing a layout that breaks both rules
 (runs/09-release.rst, LU.c and LU.c1 by an own check). That is an own check,
-not the sign-off.
+not the sign-off. With the pending row in place, `signoff run --release` on
+run 09's database at commit `49d84ae` again gave
+`SIGNOFF PASS saft: 30 passed`, lock and record included: the row covers only
+the `saft-extra` run.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -167,8 +171,8 @@ It runs `signoff run signoff/saft.toml --only lock,design,bench,coverage,mutants
 the pixel latency check of `make latency`, the flow through placement,
 `signoff run --early` on the placed database and `make check`, which holds the
 placed design and the flow settings to the floorplan and scan targets. In a
-clean clone of `fdde792` with `CI=true`, an empty HOME and 4 jobs, beside two
-other runs, `bash .ci/run` passed in about 18 minutes.
+clean clone of `49d84ae` with `CI=true`, an empty HOME and the default 8 jobs,
+beside the extra DRC run, `bash .ci/run` passed in 13 min 38 s.
 
 Other targets:
 
