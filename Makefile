@@ -168,19 +168,18 @@ signoff: views
 	exit $$status
 
 # The kit's extra DRC rules on the final GDS. A release of this size leaves them out, and on run 09's GDS
-# one deck took 2 h 32 min and the latch-up deck (LU.c, LU.c1) had not finished after 3 h, nor after
-# 3 h 10 min in a second run, so they run on their own from a copy of the configuration named saft-extra, with
-# the rules turned on and a patience of 10. The pending row saft-extra:drc covers that deck (drc-lu
-# below stands in for it).
+# one deck took 2 h 37 min and the latch-up deck (LU.c, LU.c1) 3 h 26 min, over the 3 h that the default
+# patience of 3 allows, so they run on their own from a copy of the configuration with the rules turned
+# on and a patience of 10.
 DRC_PATIENCE ?= 10
 drc-extra: $(RESULTS)/6_final.odb
 	mkdir -p build/signoff
-	sed -e '1i name = "saft-extra"' -e '1i patience = $(DRC_PATIENCE)' -e 's/^extra_rules = false$$/extra_rules = true/' signoff/saft.toml > build/signoff/saft_extra.toml
+	sed -e '1i name = "saft"' -e '1i patience = $(DRC_PATIENCE)' -e 's/^extra_rules = false$$/extra_rules = true/' signoff/saft.toml > build/signoff/saft_extra.toml
 	grep -q '^extra_rules = true$$' build/signoff/saft_extra.toml
 	signoff run build/signoff/saft_extra.toml --only drc --out build/signoff/drc-extra -j $(CI_JOBS)
 
 # The latch-up rules LU.c and LU.c1 alone, from the kit's extra deck in KLayout's deep (hierarchical)
-# mode: an own check that stands in while the sign-off's flat run of their deck has no result. The
+# mode: an own check that takes minutes where the sign-off's flat run of their deck takes hours. The
 # layout is cut into windows of 400 um, each widened by 30 um, far more than the rules' 6 um reach
 # from a contact, so that a tie broken anywhere is whole in at least one window.
 # drc-lu-bad runs it on a small layout that breaks both rules, which it must refuse.

@@ -118,8 +118,8 @@ sign-off. Each extra deck runs flat on one thread:
      - 20, 25 and 17 min
    * - extra4
      - LU.c, LU.c1
-     - no result
-     - stopped at 3 h
+     - no result (0 in the second run)
+     - stopped at 3 h (3 h 26 min in the second run)
    * - extra5 (metal, via, fill and slot rules on Metal1 to TopMetal2)
      - 88
      - 0
@@ -136,23 +136,36 @@ of an abutted well or substrate tie beyond its contacts) have no result. The
 deck had run over 2 h 40 min without finishing on run 08r's GDS as well.
 
 A second run of ``make drc-extra`` on the same GDS (commit ``794893b``,
-patience 10, started at 14:01) repeated the first: the main decks and the
-extra decks extra0 (2 h 37 min), extra1 to extra3 and extra5 finished with no
-marker, and extra4, holding LU.c and LU.c1, was still running 3 h 10 min
-after it started, on one thread, when this record was written. The sign-off command
-runs each extra deck flat on one thread, so this deck cannot give a result
-within a working session on this layout. That is the pending row
-``saft-extra:drc`` (a 'tool:' row); ``make drc-extra`` now names its
-configuration ``saft-extra`` so that the row covers that run alone. With the
-row in place, ``signoff run signoff/saft.toml --release`` on run 09's database
-at commit ``49d84ae`` gave
+patience 10, 8 jobs, started at 14:01) finished. The main decks and the extra
+decks extra0 (2 h 37 min), extra1 to extra3 and extra5 again gave no marker,
+and extra4 ran flat on one thread for 3 h 26 min and gave none for LU.c and
+LU.c1:
+
+.. code-block:: text
+
+   Rule LU.c: 0 error(s)
+   Rule LU.c1: 0 error(s)
+   ... KLayout DRC run for maximum ruleSet completed in 12376.61 seconds
+
+   PASS  drc          3 of 3 items passed, 13020 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL saft (not signed off): 1 passed; not run: lock, design, ...
+
+The check's ``deck`` item reads "ran 862 KLayout rules", the main and the
+extra rules together, with 0 markers on the release GDS; as the notes say,
+density was not checked and the kit's SRAMs were not checked inside. The whole run took 3 h 37 min.
+``signoff run signoff/saft.toml --release`` on run 09's database at commit
+``49d84ae`` gave
 ``SIGNOFF PASS saft: 30 passed; not applicable: frozen, rebuilt, levels, faults``,
 with the lock (2 of 2) and the record (18 of 18) among the 30.
 
 LU.c and LU.c1 by an own check
 ------------------------------
 
-``make drc-lu`` (scripts/kit_rules.py) stands in. It writes a run-time deck
+Before that run finished, the two rules were run by an own check, which stays
+in the repository as a faster way to them. ``make drc-lu``
+(scripts/kit_rules.py) writes a run-time deck
 from the kit's extra deck, where the kit installs it, keeping only the
 LU.c and LU.c1 rule blocks and the 29 of the deck's 573 layer derivations that
 they need, and runs it with KLayout in deep (hierarchical) mode. On the whole
@@ -189,7 +202,8 @@ whose abutted ties reach 25 um beyond the nearest contact, and a copy of it
 with ties 3 um long: the check refused the first on both rules, whole and in
 windows, and passed the second, whole. This is an own check and not the
 sign-off: the kit's two rules run in deep mode, not flat as the sign-off runs
-them, and over windows, not on the whole layout at once.
+them, and over windows, not on the whole layout at once. It agreed with the
+sign-off's run: no marker.
 
 ``make signoff`` from a fresh clone
 -----------------------------------

@@ -3,8 +3,8 @@
 #
 # python3 scripts/kit_rules.py GDS OUT [--rule NAME ...] [--threads N] [--topcell saft]
 #
-# The sign-off's drc check runs the kit's extra rules flat on one thread for each deck. This script
-# stands in where that run cannot finish: it writes a run-time deck into OUT made of the kit's
+# The sign-off's drc check runs the kit's extra rules flat on one thread for each deck, which takes
+# hours for the latch-up rules on this block. This script is a faster own check: it writes a run-time deck into OUT made of the kit's
 # extra deck (libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc under $PDK_ROOT) with every
 # rule block dropped except the named ones, and every layer derivation that they do not need,
 # runs it in deep mode, and counts the markers of each

@@ -6,10 +6,9 @@ synth = "build/flow/results/ihp-sg13g2/saft/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/saft/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/saft/base/6_final.gds"
 
-# The kit's extra DRC rules are left out, as at a release. `make drc-extra` runs them on their own
-# (configuration saft-extra): on the release layout, run 09, five of their six decks gave no marker,
-# and the deck of LU.c and LU.c1 did not finish (pending row saft-extra:drc); `make drc-lu` stands
-# in for it (run records, Run 09).
+# The kit's extra DRC rules are left out, as at a release. `make drc-extra` runs them on their own:
+# on the release layout, run 09, all of them gave no marker, the deck of LU.c and LU.c1 taking
+# 3 h 26 min (run records, Run 09).
 [decks]
 extra_rules = false
 

@@ -37,29 +37,23 @@ the lock (2 of 2) and the record check within 2% of runs/signoff.csv (18 of
 18 figures) among the 30. It took 1 h 58 min. Its final database, DEF and
 netlist are identical to run 09's, and its GDS and SPEF differ from run 09's
 only in their time stamps. The commits after `5635faf` change only records,
-documents, a comment in the sign-off configuration, `make drc-extra` (its
-time-out and configuration name), the pending row of that run and the own
-check `make drc-lu`; `make signoff` runs neither `make drc-extra` nor
-`make drc-lu`.
+documents, a comment in the sign-off configuration, the time-out of
+`make drc-extra` and the own check `make drc-lu`; `make signoff` runs
+neither `make drc-extra` nor `make drc-lu`.
 
 The kit's extra DRC rules, which a release of this size leaves out, were run
-on run 09's GDS with `make drc-extra`, twice. Five of their six decks finished
-with no marker both times: 270 rules, among them the latch-up rules LU.a, LU.d
-and LU.d1, the longest deck taking about 2 h 35 min. The sixth, holding the
-latch-up rules LU.c and LU.c1, had not finished after the sign-off's 3-hour
-time-out in the first run, and was still running 3 h 10 min after it started in the
-second, with a patience of 10. The sign-off command runs each extra deck flat
-on one thread, so it cannot give those two rules a result within a working
-session on this layout: that stands open as the pending row `saft-extra:drc`,
-whose reason starts with 'tool:'. `make drc-lu` stands in for it: the kit's
-LU.c and LU.c1 rules alone, run by KLayout in deep mode over 27 windows of the
-layout with 30 um around each, gave 0 markers on run 09's GDS in 9 min (`make drc-lu`, 5 windows side by side), and
-`make drc-lu-bad` shows it refusing a layout that breaks both rules
-(runs/09-release.rst, LU.c and LU.c1 by an own check). That is an own check,
-not the sign-off. With the pending row in place, `signoff run --release` on
-run 09's database at commit `49d84ae` again gave
-`SIGNOFF PASS saft: 30 passed`, lock and record included: the row covers only
-the `saft-extra` run.
+on run 09's GDS with `make drc-extra`, twice. In the first run the deck
+holding the latch-up rules LU.c and LU.c1 ran past the sign-off's 3-hour
+time-out. The second run, with a patience of 10, finished in 3 h 37 min with
+`PASS drc 3 of 3 items passed`: 862 rules, the main and the extra ones, and 0
+markers, LU.c and LU.c1 among them (that deck alone took 3 h 26 min on one
+thread). Density, which the configuration does not check, and the inside of
+the kit's SRAMs, which the check treats as black boxes, were not checked.
+An own check, `make drc-lu`, runs those two rules in minutes by KLayout's
+deep mode over windows of the layout; it also gave 0 markers, and
+`make drc-lu-bad` shows it refusing a layout that breaks both
+(runs/09-release.rst). `signoff run --release` on run 09's database at commit
+`49d84ae` again gave `SIGNOFF PASS saft: 30 passed`, lock and record included.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -76,7 +70,7 @@ the `saft-extra` run.
 | antennas | no net over the kit's ratios; inputs protected for chip wiring | 0 nets over; a diode on each of the 51 inputs, gate and diffusion areas of every signal pin in the LEF | antenna, run 09 |
 | static IR drop | at most 2% per rail | 0.147% VDD, 0.113% VSS | ir, run 09 |
 | power | reported | 58.4 mW at typ on the workload run (clock 19.8, macros 21.8) | power, run 09 |
-| DRC and LVS | no marker, clean | 0 markers from 590 rules, LVS clean (369,481 instances, 147 ports); extra rules: 0 markers from 270 rules; LU.c and LU.c1 not finished there (pending, 'tool:'), 0 markers from the own check that stands in | drc, lvs, run 09; `make drc-extra` and `make drc-lu` on run 09's GDS |
+| DRC and LVS | no marker, clean | 0 markers from 590 rules, LVS clean (369,481 instances, 147 ports); with the extra rules: 0 markers from 862 rules | drc, lvs, run 09; `make drc-extra` on run 09's GDS |
 | routing | signals Metal1 to Metal5 | 0 violations, nothing above Metal5, 2.434 m of wire | routing, run 09 |
 | outline | fixed at RTL freeze, die at most 3,657,000 um2 | core 3,498.72 x 997.92 um (3.51:1), die 3,534.05 x 1,034.73 um (3,656,765 um2), one 0.48 um site wider than at the freeze | placement, goals, `make check`, run 09 |
 | pin edges | `rec_*` north, the rest south | 145 of 145 in place | `make check`, run 09 |
@@ -114,7 +108,8 @@ coverage checks in CI; the RTL, frozen with one change since (`img_first`);
 the flow from synthesis to GDS with the floorplan, power grid, scan chains,
 east-west clock trunk, input antenna diodes and routed-design repair; the
 hand-off views with antenna figures and their check; the integration notes;
-the four-state and scan shift simulations; the whole sign-off.
+the four-state and scan shift simulations; the whole sign-off; the kit's extra
+DRC rules on the released GDS.
 
 Open:
 
@@ -124,11 +119,6 @@ Open:
   `img_first` added a flop and a port. The die, 3,656,765 um2, is within the
   locked bound of 3,657,000 um2. Giving the flow the frozen core area
   explicitly would hold it exactly.
-- The kit's extra DRC rules LU.c and LU.c1 have no sign-off result on the
-  released GDS: the sign-off's flat, single-threaded run of their deck has not
-  finished (pending row `saft-extra:drc`, 'tool:'). The own check
-  `make drc-lu` stands in with 0 markers. The other 270 extra rules gave no
-  marker in the sign-off's run.
 - The placed design holds 39,106 cells against the planning figure of about
   32,000, mostly buffers for the Liberty fanout limit of 8 and hold repair
   (*Crimson-SAFT specification*, Floorplan).
@@ -189,8 +179,8 @@ Other targets:
 | `make check-views` | the LEF against the final database, and each Liberty model's arcs against the port budgets at slow and fast |
 | `make check-views-bad` | the view check and the pin table on edited copies of the views, each of which they must refuse |
 | `make pin-table` | the pin tables of doc/integration.rst from the built LEF |
-| `make drc-extra` | the kit's extra DRC rules on the final GDS, which a release of this size leaves out, as configuration `saft-extra` (one deck runs for hours on run 09's GDS; patience 10) |
-| `make drc-lu` | own check standing in for that deck: LU.c and LU.c1 from the kit's extra deck in KLayout's deep mode, over windows of the final GDS |
+| `make drc-extra` | the kit's extra DRC rules on the final GDS, which a release of this size leaves out (3 h 37 min on run 09's GDS, with a patience of 10) |
+| `make drc-lu` | own check of the latch-up rules LU.c and LU.c1 from the kit's extra deck, in KLayout's deep mode over windows of the final GDS, in minutes |
 | `make drc-lu-bad` | that check on a small layout breaking both rules, which it must refuse, and on the same layout within the rules, which it must pass |
 | `make latency-mutant` | the latency check on copies of the RTL whose bank write is one and two cycles late (5 must pass, 6 must fail) |
 | `python3 model/make_cases.py` | regenerates the testbench cases in tests/cases from the reference model |
