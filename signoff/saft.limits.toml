@@ -82,3 +82,8 @@ max = 1200
 [[goal]]
 figure = "die_area_um2"
 max = 3657000
+
+# Power on the workload run at the typical corner, from release 1.1 (release 1.0: 58.4 mW)
+[[goal]]
+figure = "power_mw"
+max = 48.0
