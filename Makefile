@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL) flow/config.mk constraints/func.sdc constraints/saft.sdc
 FLOORPLAN_INPUTS := flow/setup.tcl flow/tracks.tcl flow/route.tcl flow/scan.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pins.tcl flow/global_place.tcl flow/stitch.tcl flow/ties.tcl flow/place.tcl flow/antenna.tcl
-CTS_INPUTS := flow/trunk.tcl flow/clock.tcl flow/balance.tcl
+CTS_INPUTS := flow/trunk.tcl flow/clock.tcl flow/clock_slew.tcl flow/balance.tcl
 ROUTE_INPUTS := flow/eco.tcl flow/extract.tcl
 
 .PHONY: all synth floorplan place cts route final check timing clean ci views signoff FORCE
@@ -76,8 +76,21 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
 # Floorplan and scan targets on the placed design
+# The pin check compares an abstract LEF of the placed database with release 1.0's pin table in
+# doc/integration.rst: outline, and every pin's place, layer and size.
+PIN_CHECK := $(WORK)/check_pins
 check: $(RESULTS)/3_place.odb
 	SAFT_ODB=$(RESULTS)/3_place.odb SAFT_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+	mkdir -p $(PIN_CHECK)
+	SAFT_ODB=$(RESULTS)/3_place.odb SAFT_LEF=$(PIN_CHECK)/place.lef openroad -no_init -exit scripts/write_lef.tcl
+	python3 scripts/check_pins.py $(PIN_CHECK)/place.lef doc/integration.rst
+
+# The same check on the hand-off LEF, and on edited copies of a LEF that it must refuse
+.PHONY: check-pins check-pins-bad
+check-pins:
+	python3 scripts/check_pins.py $(WORK)/views/saft.lef doc/integration.rst
+check-pins-bad:
+	scripts/check_pins_bad.sh $(PIN_CHECK)/place.lef $(PIN_CHECK)/bad
 
 clean:
 	rm -rf $(WORK)/results/ihp-sg13g2/saft/$(VARIANT) $(WORK)/logs/ihp-sg13g2/saft/$(VARIANT) \
@@ -97,6 +110,26 @@ ci:
 	$(MAKE) place
 	signoff run signoff/saft.toml --early $(RESULTS)/3_place.odb -j $(CI_JOBS)
 	$(MAKE) check
+	$(MAKE) check-pins-bad
+
+# Power breakdown of the final database, from the power and activity of a whole sign-off run: the clock
+# tree by part, the macros by clock, read and write against their bank use in the workload run, and flops
+# and logic by unit (run records). BREAKDOWN_RUN names the run in the tables.
+SIGNOFF_OUT ?= build/signoff/saft
+BREAKDOWN_RUN ?= 10
+POWER := $(WORK)/power
+.PHONY: power-breakdown
+power-breakdown: $(RESULTS)/6_final.odb
+	mkdir -p $(POWER)
+	BANK_BUILD=$(POWER)/banks scripts/bank_use.sh workload
+	SAFT_ODB=$(RESULTS)/6_final.odb SAFT_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+		SAFT_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl SAFT_SDC=constraints/func.sdc \
+		SAFT_OUT=$(POWER)/split.tsv openroad -no_init -exit scripts/power_split.tcl
+	python3 scripts/power_breakdown.py --instances $(SIGNOFF_OUT)/power/instances.tsv --split $(POWER)/split.tsv \
+		--banks $(POWER)/banks/run.workload.log --run $(BREAKDOWN_RUN) \
+		--figure $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(SIGNOFF_OUT)/report.json) \
+		> $(POWER)/breakdown.rst
+	cat $(POWER)/breakdown.rst
 
 # Four-state reset check of the RTL
 .PHONY: xcheck scan-check drc-extra
@@ -162,6 +195,7 @@ signoff: views
 	$(MAKE) scan-check || status=1; \
 	$(MAKE) latency || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) check-pins || status=1; \
 	$(MAKE) macro-hold CORNER=slow || status=1; \
 	$(MAKE) macro-hold CORNER=fast || status=1; \
 	signoff run signoff/saft.toml --release -j $(CI_JOBS) || status=1; \

@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
-set delay_cell sg13g2_buf_16
+set delay_cell $::env(SAFT_CLOCK_DELAY_BUFFER)
 set ::balance_kind [dict create]
 
 # Latest slow-corner arrival below a clock net, through buffers and clock gates

@@ -32,10 +32,12 @@ export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = $(SAFT_PERIOD_PS)
 
 # Floorplan
-# Cells as synthesized, without synthesis buffers, plus the macros fill 52% of a 3.5:1 core.
+# The outline is release 1.0's, given explicitly so that chip integration can put any later release
+# in its place: die 3,534.045 x 1,034.725 um and the core inside it. Release 1.0 sized the core at
+# 52% utilization of a 3.5:1 core from the synthesized area, which gave these figures.
 export PRE_FLOORPLAN_TCL = flow/setup.tcl
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.285714
+export DIE_AREA = 0 0 3534.045 1034.725
+export CORE_AREA = 17.76 18.9 3516.48 1016.82
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/route.tcl
 export POST_FLOORPLAN_TCL = flow/scan.tcl
@@ -58,6 +60,8 @@ export TNS_END_PERCENT = 100
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.15
+# Longest data slew at the slow corner once the clock tree is built, in ns (flow/clock.tcl)
+export SAFT_DATA_SLEW = 1.0
 # An input whose gates allow less than this much chip-level Metal2 to Metal5 wire, in um, gets a
 # diode. It is the block's half perimeter of 4.6 mm, rounded up.
 export SAFT_ANTENNA_LENGTH = 5000
@@ -65,13 +69,25 @@ export SAFT_ANTENNA_LENGTH = 5000
 # Clock tree
 # The Liberty fanout limit of 8 binds the tree's leaves and root too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export CTS_CLUSTER_DIAMETER = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/trunk.tcl
 export POST_CTS_TCL = flow/clock.tcl
 # A power of two of trunk taps, and the longest trunk wire between two buffers in um
 export SAFT_TRUNK_TAPS = 16
 export SAFT_TRUNK_SPAN = 450
+# Buffers of the tree builder's local trees, the root of each, the leaf that drives a cluster of
+# eight, the buffer that splits a net over the fanout limit and the delay that balances a branch
+export SAFT_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export SAFT_CLOCK_ROOT_BUFFER = sg13g2_buf_4
+export SAFT_CLOCK_TREE_BUFFER = sg13g2_buf_4
+export SAFT_CLOCK_LEAF_BUFFER = sg13g2_buf_2
+export SAFT_CLOCK_SPLIT_BUFFER = sg13g2_buf_4
+export SAFT_CLOCK_DELAY_BUFFER = sg13g2_buf_2
+export SAFT_CLOCK_DUMMY_LOADS = 0
+# Longest slew at a clock pin at the slow corner, in ns (flow/clock_slew.tcl)
+export SAFT_CLOCK_SLEW = 0.15
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

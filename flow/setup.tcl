@@ -1,5 +1,4 @@
-# Netlist clean-up ahead of core sizing
+# Netlist clean-up ahead of the floorplan
 
-# Synthesis buffers are dropped before initialize_floorplan, so that CORE_UTILIZATION counts logic
-# cells and macros only.
+# Synthesis buffers are dropped before initialize_floorplan; placement repairs what the nets need.
 remove_buffers

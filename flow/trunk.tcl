@@ -147,7 +147,13 @@ puts "trunk: [llength $tree_nets] nets for the tree builder"
 # as one string, since a Tcl list would brace the names with escaped brackets.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -buf_list $::env(SAFT_CLOCK_BUFFERS) -root_buf $::env(SAFT_CLOCK_ROOT_BUFFER) \
+  -tree_buf $::env(SAFT_CLOCK_TREE_BUFFER) -sink_clustering_buffer $::env(SAFT_CLOCK_LEAF_BUFFER) \
   -clk_nets [join $tree_nets " "]]
+if {!$::env(SAFT_CLOCK_DUMMY_LOADS)} {
+  lappend ::env(CTS_ARGS) -dont_use_dummy_load
+}
 
 # Supplies and legal sites for the new buffers
 global_connect

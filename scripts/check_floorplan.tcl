@@ -59,7 +59,11 @@ set core_width [um [expr {[$core xMax] - [$core xMin]}]]
 set core_height [um [expr {[$core yMax] - [$core yMin]}]]
 set ratio [expr {$core_width / $core_height}]
 verdict [expr {abs($ratio - 3.5) <= 0.1}] outline [format "core %.1f x %.1f um, %.2f:1 (target 3.5:1)" $core_width $core_height $ratio]
-verdict [expr {[setting CORE_UTILIZATION] == 52}] sizing "CORE_UTILIZATION [setting CORE_UTILIZATION] (target 52)"
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+verdict [expr {$die_box eq {0 0 3534045 1034725} && $core_box eq {17760 18900 3516480 1016820}}] sizing \
+  "die $die_box, core $core_box in database units (release 1.0: die 0 0 3534045 1034725, core 17760 18900 3516480 1016820)"
 
 set cell_area 0.0
 set macro_area 0.0
