@@ -180,10 +180,14 @@ check-views:
 check-views-bad:
 	scripts/check_views_bad.sh $(CHECK_VIEWS) $(VIEWS) $(CHECK_VIEWS)/bad
 
-# Pin table of doc/integration.rst, from the LEF of the run named
-PIN_TABLE_RUN ?= 08
+# Pin table of doc/integration.rst: places, layers and sizes from release 1.0's LEF (PIN_BASE_LEF, of
+# run 09), which the pin check holds later releases to, and antenna figures from the built LEF
+PIN_BASE_LEF ?=
+PIN_TABLE_RUN ?= 10
 pin-table:
-	python3 scripts/pin_table.py $(VIEWS)/saft.lef doc/integration.rst --run $(PIN_TABLE_RUN)
+	test -n "$(PIN_BASE_LEF)" || { echo "pin-table: give PIN_BASE_LEF, release 1.0's LEF"; exit 1; }
+	python3 scripts/pin_table.py $(PIN_BASE_LEF) doc/integration.rst --run 09 \
+		--antenna-lef $(VIEWS)/saft.lef --antenna-run $(PIN_TABLE_RUN)
 
 # Everything from a clean checkout to GDS, the hand-off views, the project's own checks and the
 # whole sign-off run

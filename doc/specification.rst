@@ -615,6 +615,15 @@ The RTL is frozen at commit ``a572dab``. Synthesis of the frozen RTL gives
      - 3,533.96 x 1,034.70 um
      - 3,656,588 um2
 
+From release 1.1 on, the flow is given this outline explicitly, as release
+1.0's die of 3,534.045 x 1,034.725 um with the core at (17.76, 18.90) to
+(3,516.48, 1,016.82) um, so that a later release can take release 1.0's place
+in the chip. Release 1.0 had sized its core from the synthesized area, which
+after ``img_first`` came out one 0.48 um site wider than at the freeze.
+``make check`` holds the placed design to that outline and every pin to its
+place, layer and size in release 1.0's pin table (*Crimson-SAFT integration*,
+Pins).
+
 After the freeze an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. One change has been made since: the image
 stream gained ``img_first`` on each tag beat, so that a receiver can frame
@@ -640,14 +649,21 @@ buffers (``sg13g2_buf_16``, with at most 450 um of wire between two), which
 makes 35 buffers in all. Each sink of ``clk`` (flops, clock gate inputs and
 SRAM clock pins) is moved to the nearest tap. The tree builder then builds a
 local tree below each tap and behind each of the 172 clock gates, in clusters
-of 8 and with 100 um between buffers, so that no clock net has more than
-eight loads. ``ring_clk`` keeps the tree builder's own small tree.
+of 8 within 50 um and with up to 200 um between buffers, so that no clock net
+has more than eight loads. From release 1.1 its buffers are ``sg13g2_buf_4``
+at every level and ``sg13g2_buf_2`` at the cluster leaves, without dummy
+loads, since the ``sg13g2_buf_16`` that it chose alone in release 1.0 drew a
+quarter of the block's power (run records, Run 10). Any tree buffer whose
+slowest load sees more than 0.15 ns of slew at slow, about 0.10 ns at typical
+against the 150 ps allowed, then takes the next size. ``ring_clk`` keeps the
+tree builder's own small tree.
 
 The tree builder balances each local tree on its own and not against the
 trees behind the clock gates. Left at that, the register arrivals spread over
 1.16 ns at slow, and the record banks and the warp table were clocked 1.1 ns
 before their capture flops. We therefore walk the tree from the pin after it
-is built and add an ``sg13g2_buf_16`` (about 0.1 ns at slow) wherever
+is built and add an ``sg13g2_buf_2`` (about 0.1 ns at slow; release 1.0
+used ``sg13g2_buf_16``) wherever
 everything below a net arrives earlier than the latest register by more than 0.6 of that. A flop or
 SRAM clock pin that shares a net with later branches gets a buffer of its
 own. This also brings each SRAM clock pin to the arrival of the flops that
@@ -675,8 +691,13 @@ gave a register spread of 0.47 ns on the same database.
      - +0.28 ns
      - +0.15 ns
 
-The ``clk`` tree holds 2,227 buffers (337 of them added for balance) and 259
-dummy loads. ``report_clock_skew`` gives 1.42 ns at slow, because it counts
+In that trial the ``clk`` tree held 2,227 buffers (337 of them added for
+balance) and 259 dummy loads, all of them ``sg13g2_buf_16``. In release 1.1
+(run 10) it holds 35 trunk buffers, 1,645 buffers in the local trees, 326
+added for balance and 18 that split nets over the fanout limit, most of them
+``sg13g2_buf_4`` and ``sg13g2_buf_2``, and no dummy loads. The registers' clock
+then arrives at 2.65 ns at slow with a skew of 0.51 ns in the sign-off, against
+2.56 ns and 0.20 ns in release 1.0. ``report_clock_skew`` gives 1.42 ns at slow, because it counts
 the clock pin of a clock gate as a register, so the spread at the registers is
 the figure we follow.
 
@@ -759,8 +780,14 @@ Targets
      - at most 2% per rail
      -
    * - outline
-     - about 3.5:1, 52% starting utilization, fixed at RTL freeze
-     - core 3,498.24 x 997.92 um at freeze
+     - about 3.5:1, 52% starting utilization, fixed at RTL freeze; from
+       release 1.1 release 1.0's die, given to the flow
+     - core 3,498.24 x 997.92 um at freeze; die 3,534.045 x 1,034.725 um
+       from release 1.0
+   * - power
+     - at most 48.0 mW at the typical corner on the workload run, from
+       release 1.1
+     - 45.6 mW in release 1.1 (run 10); release 1.0: 58.4 mW
    * - pixel latency
      - at most 5 cycles from acceptance
      - 4 cycles

@@ -4,11 +4,12 @@ Runs
 Every run is on the full design at the slow corner unless a column says
 otherwise. WNS and TNS are setup at slow in ``func``, hold is the worst hold
 slack of either corner, area is the standard-cell area with the seven macros
-(1.313 mm2) left out, and DRC is the count of router or deck markers.
+(1.313 mm2) left out, DRC is the count of router or deck markers, and power is
+the sign-off's figure at the typical corner on the workload run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 10 14 10 8 10 10 8 8 16
+   :widths: 6 10 14 10 8 10 10 8 8 8 8
 
    * - Run
      - Commit
@@ -20,6 +21,7 @@ slack of either corner, area is the standard-cell area with the seven macros
      - DRC
      - Cells
      - Area (mm2)
+     - Power (mW)
    * - 01
      - ``cc2aabd``
      - placement
@@ -30,6 +32,7 @@ slack of either corner, area is the standard-cell area with the seven macros
      - 
      - 38,948
      - 0.711
+     - 
    * - 02
      - ``cc2aabd``
      - GDS, whole sign-off without drc
@@ -40,6 +43,7 @@ slack of either corner, area is the standard-cell area with the seven macros
      - 0 (router)
      - 41,905
      - 0.816
+     - 
    * - 03
      - ``bd73099``
      - GDS, whole sign-off
@@ -50,6 +54,7 @@ slack of either corner, area is the standard-cell area with the seven macros
      - 0 (deck with extra rules)
      - 39,122
      - 0.822
+     - 
    * - 04
      - ``7ea5e8e``
      - GDS, whole sign-off
@@ -60,9 +65,11 @@ slack of either corner, area is the standard-cell area with the seven macros
      - 0 (deck)
      - 39,222
      - 0.830
+     - 
    * - 05
      - ``181e7f9``
      - stopped in the clock stage
+     - 
      - 
      - 
      - 
@@ -80,6 +87,7 @@ slack of either corner, area is the standard-cell area with the seven macros
      - 0 (deck)
      - 39,092
      - 0.828
+     - 58.3
 
    * - 07
      - ``c7fc938``
@@ -91,6 +99,7 @@ slack of either corner, area is the standard-cell area with the seven macros
      - 0 (deck)
      - 39,119
      - 0.828
+     - 58.3
    * - 08a
      - ``0557b63``
      - GDS, whole sign-off: antenna, record
@@ -101,6 +110,7 @@ slack of either corner, area is the standard-cell area with the seven macros
      - 0 (deck)
      - 39,098
      - 0.828
+     - 58.7
    * - 08
      - ``d6c3a87``
      - GDS, one antenna net in the flow's check
@@ -109,6 +119,7 @@ slack of either corner, area is the standard-cell area with the seven macros
      - 
      - 0
      - 0 (router)
+     - 
      - 
      - 
    * - 08r
@@ -121,6 +132,7 @@ slack of either corner, area is the standard-cell area with the seven macros
      - 0 (deck)
      - 39,106
      - 0.827
+     - 58.4
    * - 09
      - ``f7f6f08``
      - GDS, SIGNOFF PASS
@@ -131,11 +143,35 @@ slack of either corner, area is the standard-cell area with the seven macros
      - 0 (deck)
      - 39,106
      - 0.827
+     - 58.4
+   * - 10a
+     - uncommitted: ``a4b3da9`` without ``flow/clock_slew.tcl``
+     - stopped at global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 10
+     - ``a4b3da9``
+     - GDS, SIGNOFF PASS
+     - +0.785
+     - 0
+     - +0.071
+     - 0
+     - 0 (deck)
+     - 38,822
+     - 0.755
+     - 45.6
 
 Records: `Run 01 <01-first-placement.rst>`_, `Run 02 <02-first-route.rst>`_,
 `Run 03 <03-margins-and-ties.rst>`_, `Run 04 <04-clock-trunk.rst>`_,
 `Run 06 <06-frozen-rtl.rst>`_, `Run 07 <07-sram-outputs.rst>`_,
-`Runs 08a, 08 and 08r <08-framing-and-antennas.rst>`_ and `Run 09 <09-release.rst>`_. Figures of
-runs 04, 06, 07, 08a, 08r and 09 are sign-off's, the others the flow's where
-marked. ``runs/signoff.csv`` holds the main figures of run 09, written by
+`Runs 08a, 08 and 08r <08-framing-and-antennas.rst>`_, `Run 09 <09-release.rst>`_ (release 1.0) and
+`Run 10 <10-power.rst>`_ (release 1.1). Figures of runs 04, 06, 07, 08a, 08r,
+09 and 10 are sign-off's, the others the flow's where marked.
+``runs/signoff.csv`` holds the main figures of run 10, written by
 ``signoff run --record``.

@@ -3,7 +3,10 @@
 #
 # python3 scripts/power_breakdown.py --instances POWER/instances.tsv --split SPLIT.tsv --banks BANKS.log
 #     --run NAME [--figure POWER_MW]
+# python3 scripts/power_breakdown.py --instances TABLE.tsv --run NAME --groups
 #
+# With --groups only the table by group is written, from any instance table of the same columns, such as the
+# one that scripts/power_estimate.tcl writes for a database before routing.
 # instances.tsv is the sign-off's own table of each instance's power on the workload run (typical corner). SPLIT
 # is scripts/power_split.tcl's table for the same database and activity, which tells a flop's clock pin from the
 # rest and a macro's clock from its reads and writes. BANKS is the output of scripts/bank_use.sh for the workload
@@ -116,16 +119,43 @@ def read_banks(path):
     return banks
 
 
+def group_table(instances, run):
+    groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    for row in instances:
+        group = groups[kind_of(row["instance"], row["cell"])]
+        group[0] += 1
+        for index, key in enumerate(["internal_w", "switching_w", "leakage_w", "total_w"], 1):
+            group[index] += row[key]
+    names = dict(CLOCK_PARTS)
+    names.update({"macro": "SRAM macros", "flop": "flops (all pins)", "logic": "logic, port and repair cells"})
+    rows = []
+    for kind in ["macro", "flop", "tree", "balance", "split", "trunk", "dummy", "gate", "ring", "logic"]:
+        if kind in groups:
+            count, internal, switching, leakage, power = groups[kind]
+            rows.append([names[kind], f"{count:,}", mw(internal), mw(switching), mw(leakage), mw(power)])
+    rows.append(["total", f"{sum(g[0] for k, g in groups.items() if k != 'fill'):,}",
+                 mw(sum(g[1] for g in groups.values())), mw(sum(g[2] for g in groups.values())),
+                 mw(sum(g[3] for g in groups.values())), mw(sum(g[4] for g in groups.values()))])
+    return table(f"{run}: power by group (switching: the nets that the group drives)",
+                 ["Group", "Cells", "Internal", "Switching", "Leakage", "Total"], rows)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--instances", required=True)
-    parser.add_argument("--split", required=True)
-    parser.add_argument("--banks", required=True)
+    parser.add_argument("--split")
+    parser.add_argument("--banks")
+    parser.add_argument("--groups", action="store_true", help="the table by group alone")
     parser.add_argument("--run", required=True)
     parser.add_argument("--figure", type=float, help="power_mw of the sign-off report")
     arguments = parser.parse_args()
 
     instances = read_tsv(arguments.instances, ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"])
+    if arguments.groups:
+        print(group_table(instances, arguments.run))
+        return
+    if not arguments.split or not arguments.banks:
+        fail("--split and --banks are needed unless --groups is given")
     split = {row["instance"]: row for row in read_tsv(
         arguments.split, ["instance", "cell", "kind", "as_is_w", "flop_clock_w", "macro_clock_w", "macro_read_w",
                           "macro_write_w"])}

@@ -29,6 +29,7 @@ module saft_bank_tb;
   longint image_writes [LANES];
   longint image_dead_writes [LANES];
   longint image_idle [LANES];
+  longint lane_active [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     bit pending [PIXELS];
@@ -44,6 +45,7 @@ module saft_bank_tb;
       image_writes[lane] = 0;
       image_dead_writes[lane] = 0;
       image_idle[lane] = 0;
+      lane_active[lane] = 0;
       foreach (pending[pixel]) pending[pixel] = 1'b0;
     end
 
@@ -66,6 +68,11 @@ module saft_bank_tb;
             image_dead_writes[lane]++;
           pending[bench.dut.u_lane[lane].u_unit.u_bank.write_address] = 1'b1;
         end
+        // A lane's pipeline holds work while an issue enters it, a stage before the loop is valid or the loop is
+        // active; a clock gate on the pipeline could stop it in the other cycles.
+        if (bench.dut.issue_valid === 1'b1 || bench.dut.u_lane[lane].u_unit.front_valid !== '0 ||
+            bench.dut.u_lane[lane].u_unit.loop_active === 1'b1)
+          lane_active[lane]++;
         if (bench.dut.u_lane[lane].u_unit.u_bank.read_enable !== 1'b1 &&
             bench.dut.u_lane[lane].u_unit.u_bank.write_enable !== 1'b1)
           image_idle[lane]++;
@@ -126,10 +133,10 @@ module saft_bank_tb;
   final begin
     $display("BANKS %s cycles %0d in reset %0d", bench.test_name, cycles, reset_cycles);
     for (int lane = 0; lane < LANES; lane++)
-      $display("BANK image%0d reads %0d contribution %0d drain %0d used %0d first %0d forwarded %0d writes %0d dead %0d idle %0d",
+      $display("BANK image%0d reads %0d contribution %0d drain %0d used %0d first %0d forwarded %0d writes %0d dead %0d idle %0d lane_active %0d",
                lane, image_reads[lane], image_contribution_reads[lane], image_drain_reads[lane],
                image_used_reads[lane], image_first_reads[lane], image_forwarded_reads[lane], image_writes[lane],
-               image_dead_writes[lane], image_idle[lane]);
+               image_dead_writes[lane], image_idle[lane], lane_active[lane]);
     $display("BANK record_even reads %0d used %0d writes %0d", record_reads[0], record_used_reads[0], record_writes[0]);
     $display("BANK record_odd reads %0d used %0d writes %0d", record_reads[1], record_used_reads[1], record_writes[1]);
     $display("BANK table reads %0d warp %0d writes %0d", table_reads, table_warp_reads, table_writes);
