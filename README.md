@@ -30,9 +30,17 @@ and runs/signoff.csv holds that run's figures. The project's own checks
 passed on the same database: `make check` (with the pin check against release
 1.0's pin table), `check-pins`, `timing`, `xcheck`, `scan-check`, `latency`,
 `check-views`, `check-views-bad`, `macro-hold` at both corners and `drc-lu`.
-Every figure below is from run 10 unless its row says otherwise. A fresh
-clone of this release's commit is to run `make signoff` once; its result is
-recorded in runs/10-power.rst when it is in.
+Every figure below is from run 10 unless its row says otherwise.
+
+Release 1.1 is commit `d4c92c9`. `make signoff` was run once in a fresh clone
+of it (`git clone`, an empty build folder, 8 threads, beside the lock). It
+rebuilt every stage from synthesis to GDS, wrote the views, passed every own
+check and ended in `signoff run --release` with
+`SIGNOFF PASS saft: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
+the lock (3 of 3) and the record check within 2% of runs/signoff.csv (18 of
+18 figures) among the 30, in 1 h 45 min. Its final database, DEF and netlist
+are identical to run 10's. The commits after `d4c92c9` change only records
+and documents.
 
 Release 1.0 stays buildable: its layout is run 09 (runs/09-release.rst), and
 `make signoff` in a clone of commit `c4695f0` rebuilds it (a fresh clone of
@@ -98,8 +106,11 @@ slow. After the tree, data slews are held to 1.0 ns at slow, which buffered the
 
 The kit's extra DRC rules, which a release of this size leaves out, gave 0
 markers from 862 rules on release 1.0's GDS (`make drc-extra`, 3 h 37 min).
-`make drc-extra` was started on run 10's GDS in the background after its
-sign-off; its result is recorded in runs/10-power.rst when it is in.
+`make drc-extra` was started on run 10's GDS after its sign-off (4 jobs,
+patience 10). After 1 h 55 min seven of its nine decks had finished with no
+marker; the two longest, among them the one holding LU.c and LU.c1, were still
+running when this release was recorded, so no result of it is claimed for
+release 1.1. The own check `make drc-lu` gave 0 markers on LU.c and LU.c1.
 
 The mutants check draws 30 mutants over all modules and 20 in control logic.
 Its report names two survivors, and no test that keeps to the interface can
@@ -149,6 +160,7 @@ Open:
   32,000, mostly buffers for the Liberty fanout limit of 8 and hold repair
   (*Crimson-SAFT specification*, Floorplan).
 - No chip-level placement, routing or timing has been run with the views.
+- The kit's extra DRC rules have not finished on release 1.1's GDS (above).
 
 Release 1.1 contains the RTL, the testbench with its cases and reference
 model, the constraints of both modes, the flow scripts, the sign-off
