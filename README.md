@@ -107,7 +107,7 @@ slow. After the tree, data slews are held to 1.0 ns at slow, which buffered the
 The kit's extra DRC rules, which a release of this size leaves out, gave 0
 markers from 862 rules on release 1.0's GDS (`make drc-extra`, 3 h 37 min).
 `make drc-extra` was started on run 10's GDS after its sign-off (4 jobs,
-patience 10). After 1 h 55 min seven of its nine decks had finished with no
+patience 10). After about 1 h 50 min seven of its nine decks had finished with no
 marker; the two longest, among them the one holding LU.c and LU.c1, were still
 running when this release was recorded, so no result of it is claimed for
 release 1.1. The own check `make drc-lu` gave 0 markers on LU.c and LU.c1.
