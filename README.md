@@ -33,7 +33,8 @@ passed on the same database: `make check` (with the pin check against release
 Every figure below is from run 10 unless its row says otherwise.
 
 Release 1.1 is commit `d4c92c9`. `make signoff` was run once in a fresh clone
-of it (`git clone`, an empty build folder, 8 threads, beside the lock). It
+of it (`git clone`, an empty build folder, 8 threads, with the locked limits
+in place). It
 rebuilt every stage from synthesis to GDS, wrote the views, passed every own
 check and ended in `signoff run --release` with
 `SIGNOFF PASS saft: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
@@ -46,9 +47,9 @@ Release 1.0 stays buildable: its layout is run 09 (runs/09-release.rst), and
 `make signoff` in a clone of commit `c4695f0` rebuilds it (a fresh clone of
 `5635faf`, which builds the same, gave a final database, DEF and netlist
 identical to run 09's and `SIGNOFF PASS saft: 30 passed`). The limits file
-at that commit does not hold release 1.1's power goal, so the lock check
-fails there against today's locked limits; the rest of the run is release
-1.0's.
+at that commit does not hold release 1.1's power goal, so its lock check
+would fail against today's locked limits (not run); the rest of the run is
+release 1.0's.
 
 What changed from release 1.0, all in the clock tree stage and the floorplan
 settings (runs/10-power.rst gives the power breakdown before and after, and
@@ -61,7 +62,7 @@ the trials that chose the settings):
 | SRAM macros | 21.82 mW | 21.82 mW |
 | flops | 13.30 mW | 13.13 mW |
 | logic | 3.45 mW | 3.49 mW |
-| `clk` local tree, balance, split, dummy cells | 1,826, 189, 0, 201; `sg13g2_buf_16` | 1,645, 326, 18, 0; mostly `sg13g2_buf_4` and `sg13g2_buf_2` |
+| `clk` local tree, balance, split, dummy cells | 1,826, 189, 0, 201; all buffers `sg13g2_buf_16` | 1,645, 326, 18, 0; mostly `sg13g2_buf_4` and `sg13g2_buf_2` |
 | placed cells, cell area | 39,106, 0.827 mm2 | 38,822, 0.755 mm2 |
 | setup slack at slow | +0.460 ns, pixel loop | +0.785 ns, image bank read; pixel loop +1.195 ns |
 | hold slack at fast | +0.097 ns | +0.071 ns |
