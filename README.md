@@ -201,8 +201,9 @@ the pixel latency check of `make latency`, the flow through placement,
 `signoff run --early` on the placed database, `make check`, which holds the
 placed design and the flow settings to the floorplan and scan targets and its
 pins to release 1.0's pin table, and `make check-pins-bad`. In a clean clone
-of `a4b3da9` with `CI=true`, an empty HOME and 4 jobs, beside a flow run,
-`bash .ci/run` passed in 14 min 24 s.
+of `36bdd6e` with `CI=true`, an empty HOME and the default 8 jobs, beside the
+extra DRC run, `bash .ci/run` passed in 14 min 50 s (and at `a4b3da9` and
+`15edb85` with 4 jobs).
 
 Other targets:
 
