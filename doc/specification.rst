@@ -630,6 +630,97 @@ stream gained ``img_first`` on each tag beat, so that a receiver can frame
 columns after a core reset cuts one (design review table, row 20). It adds
 one output flop and one south pin and leaves the outline as frozen.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base layers carry spare cells, so that a fix found after
+the chip's base layers are made can be wired in metal alone. The fixes that
+this design is likely to need are small changes of control: an enable or a
+valid qualified by one more term, a select changed, a polarity flipped, a slow
+net rebuffered, a data bit or a short field taken from another source, or a
+control bit delayed by one more register stage. The kits follow from that.
+
+.. list-table:: Spare kits
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - General kit
+     - Unit kit
+   * - enable and select gates
+     - ``nand2_1``, ``nor2_1``, ``nand2b_1``, ``nor2b_1``, ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - 2 each
+   * - data-bit select
+     - ``mux2_1``
+     - 1
+     - 4
+   * - inverters
+     - ``inv_1``, ``inv_4``
+     - 1 each
+     - 2 and 1
+   * - buffers
+     - ``buf_1``, ``buf_4``
+     - 1 each
+     - 2 and 1
+   * - register stage
+     - ``dfrbp_1`` (reset flop)
+     - 1
+     - 4
+   * - cells
+     -
+     - 12
+     - 26
+
+Every name carries the ``sg13g2_`` prefix. The unit kit's four muxes and four
+flops cover a field of a few bits (such as a tag or a count) and a control
+stage of valid, first and enable together.
+
+The distance a fix may travel sets the spacing. At the slow corner a
+strength-1 gate (``sg13g2_nor2b_1``, 0.3 ns input slew) takes 0.25 ns into
+5 fF, 0.58 ns into 40 fF and 0.94 ns into 80 fF (OpenSTA on the kit's slow
+Liberty). Signal wire is about 0.17 fF/um, so a spare 200 um from the pin that
+it drives adds about 0.5 ns to its path. Every path of the block but the image
+bank reads and the pixel loops has more than 1 ns of slack at slow, so a spare
+may lie up to 200 um from the pin that it drives. The ECO stage refuses a
+change when no free spare of the kind lies that close. The loops' own kits sit
+at the loops, about 100 um from most of their cells.
+
+Clusters are therefore spread over the logic on a 200 um grid. Every
+200 x 200 um bin that holds at least 60 logic cells gets a general kit at the
+median of its cells (40 clusters), and a unit kit goes to the median of each
+unit where late fixes are likeliest: each lane's pixel loop (4), each lane's
+pipeline outside the loop and range unit (4), the sequencer, the drain and the
+register file. The places come from release 1.1's placed database (run 10),
+where 90% of the logic cells lie within 135 um of a cluster and 99% within
+173 um. The plan is a generated file of the flow, with each cluster's kit and
+point.
+
+.. list-table:: Spare plan
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clusters
+     - 51 (11 unit kits, 40 general kits)
+   * - spare cells
+     - 766, and 208 tie cells (``sg13g2_tielo``, eight inputs each)
+   * - area
+     - 12,686 um2, 1.7% of release 1.1's 0.755 mm2 of cells
+   * - cells
+     - 974, 2.5% of release 1.1's 38,822 placed cells
+
+The spare stage runs after global placement. It puts each kit at its point,
+ties every input low through the cluster's own tie cells, leaves every output
+open and marks gates, ties and tie nets dont_touch, so that no repair, buffer
+removal or resizing step changes them. Detailed placement then legalizes them.
+The flops become dont_touch once the clock tree is built, because the tree
+builder stops on a dont_touch flop. A spare flop has no scan pins, so the
+eight scan chains keep exactly the functional flops. ``make check`` counts the
+spares of the placed design by kind and cluster against the plan, within
+50 um of each point, and ``make check-spares`` does the same on the final
+database, where it also lists the spares that an ECO has used.
+
 Clocking and timing
 -------------------
 

@@ -10,6 +10,13 @@ foreach entry $::trunk_port_diodes {
 }
 estimate_parasitics -placement
 
+# Spare flops join the other spares as dont_touch now that the tree is built
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Clock nets over the fanout limit
 # The tree builder can give a tap's first buffer 16 loads (tap 15 in run 04). Its loads are split
 # into groups of eight behind buffers of their own, so that each load gets the same extra stage.

@@ -11,6 +11,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} {
     set kind macro
+  } elseif {[string match spare_* $name]} {
+    set kind spare
   } elseif {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]} {
     set kind fill
   } elseif {[string match sg13g2_antennanp* $master] || [string match ANTENNA* $name]} {

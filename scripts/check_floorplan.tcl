@@ -369,17 +369,24 @@ proc sinks {net} {
   return $found
 }
 
+# Spare flops stay off the chains
 set scan_flops {}
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {$name eq "sg13g2_sdfrbp_1"} {
     dict set scan_flops $inst 0
   } elseif {[regexp {^sg13g2_(dfrbp|dfrbpq)_} $name]} {
-    incr plain
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr plain
+    }
   }
 }
-verdict [expr {$plain == 0 && [dict size $scan_flops] > 0}] "scan flops" "[dict size $scan_flops] sg13g2_sdfrbp_1, $plain flops without scan"
+verdict [expr {$plain == 0 && [dict size $scan_flops] > 0}] "scan flops" \
+  "[dict size $scan_flops] sg13g2_sdfrbp_1, $plain flops without scan besides $spare_flops spare flops"
 
 set scan_enable_loads 0
 set enable [[$block findBTerm scan_en] getNet]

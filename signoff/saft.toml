@@ -1,10 +1,16 @@
-include = "signoff/saft.limits.toml"
-design = "design.json"
+# Two layouts: the base layers with their spare cells (variant base) and the metal-only ECO on them
+# (variant eco, run with -D variant=eco). Each variant's file adds its RTL and, for the ECO, the
+# frozen layers.
+include = ["signoff/saft.limits.toml", "signoff/saft.$variant.toml"]
+name = "saft-$variant"
+
+[vars]
+variant = "base"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/saft/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/saft/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/saft/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/saft/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/saft/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/saft/$variant/6_final.gds"
 
 # The kit's extra DRC rules are left out, as at a release. `make drc-extra` runs them on their own:
 # on the release layout, run 09, all of them gave no marker, the deck of LU.c and LU.c1 taking

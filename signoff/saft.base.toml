@@ -1,0 +1,2 @@
+# Base layers: release 1.1's RTL
+design = "design.json"
