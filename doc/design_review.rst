@@ -228,3 +228,33 @@ specification* or the reason for none, and the test or run that covers it.
        beat, on beat 0 and twice with ``img_ready`` held low, against a
        receiver that frames the stream from the image ports. It failed with
        5 errors on the frozen RTL.
+   * - 21
+     - Release 1.2's metal-only change stops the image bank read for a first
+       contribution, so the word that reaches its loop is whatever the bank
+       output still holds, and unknown after reset. The change would break
+       the image if a drain read in the same cycle lost its read, if a first
+       contribution right behind a write to its pixel took a forwarded sum
+       or the next contributions missed its own, or if the forward select
+       passed the unread word to the sum or to any output.
+     - high
+     - The read enable registered at E0 leaves out a first contribution and
+       keeps the drain read. A first contribution adds to zero and never used
+       its word, so each bank saves 1,376 of its 12,672 reads in the workload
+       run (bank probe of ``make bank-use-eco``) and nothing changes at the
+       ports. The
+       frozen RTL stays as it is, and ``make eco-rtl`` applies the change to
+       a copy.
+     - ``make eco-unit``, the pixel loop alone against a sequential model,
+       with the bank word unknown and then random in every cycle it was not
+       read: a first contribution beside a drain read, a first contribution
+       1 to 4 cycles behind another to its pixel and the next one 1 to 4
+       cycles behind it, and no read for a first contribution alone. It passes, and
+       ``make eco-unit-bad`` sees it fail on the frozen loop and on a copy
+       whose enable drops the drain read. ``make xcheck-eco`` passes with no
+       unknown control output. ``signoff run`` with ``-D variant=eco`` and
+       ``--only lock,design,bench,coverage,mutants`` passes all 12 bench runs
+       at 1,189 cycles a record and catches 28 of 30 mutants. The mutant that
+       restores the old enable survives there, since it changes no port.
+       ``make latency-eco`` gives 4 cycles at worst over 708,240
+       contributions, and ``make bank-use-eco`` gives 11,296 reads a bank in
+       the workload run, every one of them used.

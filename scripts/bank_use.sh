@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # SRAM bank use over bench runs, for the power breakdown: scripts/bank_use.sh [TEST ...]
 #
-# Builds the bench with tests/power/saft_bank_tb.sv around it and runs each TEST of design.json (default:
-# workload, the run whose activity the sign-off's power figure uses). BANK_BUILD sets the output folder
-# (default build/bank_use), BANK_JOBS the build threads (default 4). It prints the bench's verdict and
-# one BANK line a macro; it fails when the build, a run or the bench fails, or a count is missing.
+# Builds the bench with tests/power/saft_bank_tb.sv around it and runs each TEST of DESIGN_JSON (default
+# design.json; default TEST workload, the run whose activity the sign-off's power figure uses). BANK_BUILD
+# sets the output folder (default build/bank_use), BANK_JOBS the build threads (default 4). It prints the
+# bench's verdict and one BANK line a macro; it fails when the build, a run or the bench fails, or a count
+# is missing.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -28,11 +29,20 @@ macros=(
 for model in "${macros[@]}"; do
   [ -f "$model" ] || fail "kit model $model not found"
 done
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
-[ "${#rtl[@]}" -gt 0 ] && [ "${#bench[@]}" -gt 0 ] || fail "cannot read the RTL and bench files of design.json"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-  || fail "cannot read the clock period of design.json"
+design=${DESIGN_JSON:-design.json}
+[ -r "$design" ] || fail "cannot read $design"
+rtl_list=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read the RTL files of $design"
+bench_list=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+  || fail "cannot read the bench files of $design"
+[ -n "$rtl_list" ] && [ -n "$bench_list" ] || fail "$design lists no RTL or no bench file"
+mapfile -t rtl <<<"$rtl_list"
+mapfile -t bench <<<"$bench_list"
+for file in "${rtl[@]}" "${bench[@]}"; do
+  [ -f "$file" ] || fail "$file, listed in $design, not found"
+done
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") \
+  || fail "cannot read the clock period of $design"
 tests=("$@")
 [ "${#tests[@]}" -gt 0 ] || tests=(workload)
 
@@ -50,14 +60,14 @@ fi
 
 failed=0
 for test in "${tests[@]}"; do
-  entry=$(python3 - "$test" <<'PY'
+  entry=$(python3 - "$design" "$test" <<'PY'
 import json, sys
-for entry in json.load(open("design.json"))["bench"]["plusargs"]:
-    if f"+test={sys.argv[1]}" in entry.split():
+for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    if f"+test={sys.argv[2]}" in entry.split():
         print(entry)
 PY
 )
-  [ -n "$entry" ] || fail "no run +test=$test in design.json"
+  [ -n "$entry" ] || fail "no run +test=$test in $design"
   log=$out/run.$test.log
   # shellcheck disable=SC2086
   timeout 600 "$out/obj/Vsaft_bank_tb" +verilator+seed+1 $entry +period_ns="$period" >"$log" 2>&1

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Pixel latency check over the testbench runs: scripts/pixel_latency.sh [TEST ...]
 #
-# With no TEST every run of design.json is made. LATENCY_RTL lists replacement files for RTL files
-# of the same name, LATENCY_BUILD sets the output folder (default build/latency) and LATENCY_JOBS
-# the build and run threads (default 3).
+# With no TEST every run of DESIGN_JSON (default design.json) is made. LATENCY_RTL lists replacement
+# files for RTL files of the same name, LATENCY_BUILD sets the output folder (default build/latency)
+# and LATENCY_JOBS the build and run threads (default 3).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -31,10 +31,13 @@ for model in "${macros[@]}"; do
   [ -f "$model" ] || fail "kit model $model not found"
 done
 
-# RTL with any replacements, bench and runs from design.json
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read the file list of design.json"
-[ "${#rtl[@]}" -gt 0 ] || fail "design.json lists no RTL"
+# RTL with any replacements, bench and runs from the design file
+design=${DESIGN_JSON:-design.json}
+[ -r "$design" ] || fail "cannot read $design"
+rtl_list=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read the file list of $design"
+mapfile -t rtl <<<"$rtl_list"
+[ -n "$rtl_list" ] && [ "${#rtl[@]}" -gt 0 ] || fail "$design lists no RTL"
 for replacement in ${LATENCY_RTL:-}; do
   [ -f "$replacement" ] || fail "replacement $replacement not found"
   found=0
@@ -48,24 +51,29 @@ for replacement in ${LATENCY_RTL:-}; do
   echo "latency: $replacement replaces rtl/$(basename "$replacement")"
 done
 
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))') \
-  || fail "cannot read the bench files of design.json"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-  || fail "cannot read the clock period of design.json"
-mapfile -t runs < <(python3 - "$@" <<'EOF'
+bench_list=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") \
+  || fail "cannot read the bench files of $design"
+mapfile -t bench <<<"$bench_list"
+[ -n "$bench_list" ] || fail "$design lists no bench file"
+for file in "${rtl[@]}" "${bench[@]}"; do
+  [ -f "$file" ] || fail "$file, listed in $design, not found"
+done
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") \
+  || fail "cannot read the clock period of $design"
+mapfile -t runs < <(python3 - "$design" "$@" <<'EOF'
 import json
 import sys
 
-plusargs = json.load(open("design.json"))["bench"]["plusargs"]
-wanted = sys.argv[1:]
+plusargs = json.load(open(sys.argv[1]))["bench"]["plusargs"]
+wanted = sys.argv[2:]
 for entry in plusargs:
     test = [word[len("+test="):] for word in entry.split() if word.startswith("+test=")]
     if not wanted or (test and test[0] in wanted):
         print(entry)
 EOF
 )
-[ "${#runs[@]}" -gt 0 ] || fail "no run of design.json matches '$*'"
-[ "$#" -eq 0 ] || [ "${#runs[@]}" -eq "$#" ] || fail "only ${#runs[@]} of the runs '$*' are in design.json"
+[ "${#runs[@]}" -gt 0 ] || fail "no run of $design matches '$*'"
+[ "$#" -eq 0 ] || [ "${#runs[@]}" -eq "$#" ] || fail "only ${#runs[@]} of the runs '$*' are in $design"
 
 out=${LATENCY_BUILD:-build/latency}
 jobs=${LATENCY_JOBS:-3}

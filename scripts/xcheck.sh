@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Four-state reset check of the RTL in Icarus Verilog
 #
-# XCHECK_RTL lists replacement files for RTL files of the same name, and XCHECK_BUILD the
-# output folder (default build/xcheck).
+# The RTL is that of DESIGN_JSON (default design.json). XCHECK_RTL lists replacement files for RTL
+# files of the same name, and XCHECK_BUILD the output folder (default build/xcheck).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -37,9 +37,12 @@ for model in "${models[@]}"; do
 done
 
 # RTL, with any replacements
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read the file list of design.json"
-[ "${#rtl[@]}" -gt 0 ] || fail "design.json lists no RTL"
+design=${DESIGN_JSON:-design.json}
+[ -r "$design" ] || fail "cannot read $design"
+rtl_list=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read the file list of $design"
+mapfile -t rtl <<<"$rtl_list"
+[ -n "$rtl_list" ] && [ "${#rtl[@]}" -gt 0 ] || fail "$design lists no RTL"
 for replacement in ${XCHECK_RTL:-}; do
   [ -f "$replacement" ] || fail "replacement $replacement not found"
   found=0

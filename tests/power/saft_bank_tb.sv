@@ -20,11 +20,14 @@ module saft_bank_tb;
   // A contribution's read is used when its sum adds the bank's word, that is when neither a first contribution
   // (which adds to zero) nor a sum in flight on the same pixel stands in for it. A drain read is used by the drain.
   // A write is dead when the next write to its pixel comes before any used read of it: its value was forwarded.
+  // A first contribution may go without a read, and any other contribution without one is counted as unread.
   longint image_reads [LANES];
   longint image_contribution_reads [LANES];
   longint image_drain_reads [LANES];
   longint image_used_reads [LANES];
   longint image_first_reads [LANES];
+  longint image_first_unread [LANES];
+  longint image_unread [LANES];
   longint image_forwarded_reads [LANES];
   longint image_writes [LANES];
   longint image_dead_writes [LANES];
@@ -33,7 +36,7 @@ module saft_bank_tb;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     bit pending [PIXELS];
-    bit drain_read_1 = 1'b0;
+    bit read_issued = 1'b0;
 
     initial begin
       image_reads[lane] = 0;
@@ -41,6 +44,8 @@ module saft_bank_tb;
       image_drain_reads[lane] = 0;
       image_used_reads[lane] = 0;
       image_first_reads[lane] = 0;
+      image_first_unread[lane] = 0;
+      image_unread[lane] = 0;
       image_forwarded_reads[lane] = 0;
       image_writes[lane] = 0;
       image_dead_writes[lane] = 0;
@@ -81,11 +86,17 @@ module saft_bank_tb;
       end
     end
 
-    // A contribution's read is classified at E2, where read_* holds it and the loop decides what its sum adds
+    // A contribution's read is classified at E2, where read_* holds it and the loop decides what its sum adds.
+    // Its read, if any, was issued on the edge before.
     always @(posedge bench.clk) begin
       if (bench.rst_n === 1'b1 && bench.dut.u_lane[lane].u_unit.u_loop.read_valid === 1'b1) begin
         if (bench.dut.u_lane[lane].u_unit.u_loop.read_first === 1'b1) begin
-          image_first_reads[lane]++;
+          if (read_issued)
+            image_first_reads[lane]++;
+          else
+            image_first_unread[lane]++;
+        end else if (!read_issued) begin
+          image_unread[lane]++;
         end else if (bench.dut.u_lane[lane].u_unit.u_loop.match_near === 1'b1 ||
                      bench.dut.u_lane[lane].u_unit.u_loop.match_second === 1'b1 ||
                      bench.dut.u_lane[lane].u_unit.u_loop.match_third === 1'b1) begin
@@ -95,6 +106,8 @@ module saft_bank_tb;
           pending[bench.dut.u_lane[lane].u_unit.u_loop.read_address] = 1'b0;
         end
       end
+      read_issued = bench.rst_n === 1'b1 && bench.dut.u_lane[lane].u_unit.u_bank.read_enable === 1'b1 &&
+                    bench.dut.u_lane[lane].u_unit.u_loop.accept_valid === 1'b1;
     end
   end
 
@@ -133,10 +146,11 @@ module saft_bank_tb;
   final begin
     $display("BANKS %s cycles %0d in reset %0d", bench.test_name, cycles, reset_cycles);
     for (int lane = 0; lane < LANES; lane++)
-      $display("BANK image%0d reads %0d contribution %0d drain %0d used %0d first %0d forwarded %0d writes %0d dead %0d idle %0d lane_active %0d",
+      $display("BANK image%0d reads %0d contribution %0d drain %0d used %0d first %0d forwarded %0d writes %0d dead %0d idle %0d lane_active %0d first_unread %0d unread %0d",
                lane, image_reads[lane], image_contribution_reads[lane], image_drain_reads[lane],
                image_used_reads[lane], image_first_reads[lane], image_forwarded_reads[lane], image_writes[lane],
-               image_dead_writes[lane], image_idle[lane], lane_active[lane]);
+               image_dead_writes[lane], image_idle[lane], lane_active[lane], image_first_unread[lane],
+               image_unread[lane]);
     $display("BANK record_even reads %0d used %0d writes %0d", record_reads[0], record_used_reads[0], record_writes[0]);
     $display("BANK record_odd reads %0d used %0d writes %0d", record_reads[1], record_used_reads[1], record_writes[1]);
     $display("BANK table reads %0d warp %0d writes %0d", table_reads, table_warp_reads, table_writes);
