@@ -14,6 +14,8 @@ endif
 
 RESULTS := $(WORK)/results/ihp-sg13g2/saft/$(VARIANT)
 STAMPS := $(WORK)/stamps/$(VARIANT)
+# Views and check folders of a variant other than base carry its name
+SUFFIX := $(if $(filter-out base,$(VARIANT)),-$(VARIANT))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
 	SAFT_RTL="$(RTL)" SAFT_PERIOD_PS=$(PERIOD_PS)
@@ -21,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 # Inputs of each stage
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL) flow/config.mk constraints/func.sdc constraints/saft.sdc
 FLOORPLAN_INPUTS := flow/setup.tcl flow/tracks.tcl flow/route.tcl flow/scan.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/pins.tcl flow/global_place.tcl flow/stitch.tcl flow/ties.tcl flow/place.tcl flow/antenna.tcl
+PLACE_INPUTS := flow/pins.tcl flow/global_place.tcl flow/stitch.tcl flow/ties.tcl flow/place.tcl flow/antenna.tcl flow/spares.tcl flow/spares.plan
 CTS_INPUTS := flow/trunk.tcl flow/clock.tcl flow/clock_slew.tcl flow/balance.tcl
 ROUTE_INPUTS := flow/eco.tcl flow/extract.tcl
 
@@ -72,18 +74,53 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route | $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
 
 final: $(RESULTS)/6_final.odb
+ifneq ($(VARIANT),eco)
 $(RESULTS)/6_final.odb: $(STAMPS)/final | $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
+else
+# Metal-only ECO on the base's final database (flow/spare_eco.tcl with the changes of eco/), then the
+# flow's report and GDS steps. The ECO variant synthesizes its own RTL only for the equivalence check.
+BASE_RESULTS := $(WORK)/results/ihp-sg13g2/saft/base
+ECO_CHANGES := $(sort $(wildcard eco/*.tcl))
+$(STAMPS)/eco: $(STAMPS)/synth $(WORK)/stamps/base/final FORCE
+	$(call stamp,flow/spare_eco.tcl flow/spares.plan $(ECO_CHANGES),$(STAMPS)/synth $(WORK)/stamps/base/final)
+$(RESULTS)/6_final.odb: $(STAMPS)/eco | $(RESULTS)/1_synth.odb
+	test -n "$(ECO_CHANGES)" || { echo "eco: no change script in eco/"; exit 1; }
+	test -f $(BASE_RESULTS)/6_final.odb || { echo "eco: build the base first (make final)"; exit 1; }
+	mkdir -p $(RESULTS)
+	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/6_0_base.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/6_0_base.sdc
+	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=flow/spare_eco.tcl RUN_LOG_NAME_STEM=6_0_eco SAFT_ECO_CHANGES="$(ECO_CHANGES)"
+	$(ORFS) do-6_final.sdc do-6_report do-gds
+endif
 
 # Floorplan and scan targets on the placed design
 # The pin check compares an abstract LEF of the placed database with release 1.0's pin table in
 # doc/integration.rst: outline, and every pin's place, layer and size.
-PIN_CHECK := $(WORK)/check_pins
+PIN_CHECK := $(WORK)/check_pins$(SUFFIX)
 check: $(RESULTS)/3_place.odb
 	SAFT_ODB=$(RESULTS)/3_place.odb SAFT_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
 	mkdir -p $(PIN_CHECK)
 	SAFT_ODB=$(RESULTS)/3_place.odb SAFT_LEF=$(PIN_CHECK)/place.lef openroad -no_init -exit scripts/write_lef.tcl
 	python3 scripts/check_pins.py $(PIN_CHECK)/place.lef doc/integration.rst
+	SAFT_ODB=$(RESULTS)/3_place.odb SAFT_SPARE_PLAN=flow/spares.plan openroad -no_init -exit scripts/check_spares.tcl
+
+# Spares of a routed database against the plan, free and used by kind. check-spares-bad removes one
+# cluster from a copy of the placed database, which the check must refuse.
+SPARE_STAGE ?= 6_final
+.PHONY: check-spares check-spares-bad
+check-spares:
+	SAFT_ODB=$(RESULTS)/$(SPARE_STAGE).odb SAFT_SPARE_PLAN=flow/spares.plan SAFT_SPARE_TREE=1 \
+		openroad -no_init -exit scripts/check_spares.tcl
+check-spares-bad:
+	mkdir -p $(PIN_CHECK)
+	SAFT_ODB=$(RESULTS)/3_place.odb SAFT_ODB_OUT=$(PIN_CHECK)/spares_bad.odb SAFT_CLUSTER=loop2 \
+		openroad -no_init -exit scripts/spares_drop.tcl
+	! SAFT_ODB=$(PIN_CHECK)/spares_bad.odb SAFT_SPARE_PLAN=flow/spares.plan \
+		openroad -no_init -exit scripts/check_spares.tcl > $(PIN_CHECK)/spares_bad.log 2>&1 || \
+		{ cat $(PIN_CHECK)/spares_bad.log; echo "check-spares-bad: the check passed a build without cluster loop2"; exit 1; }
+	grep 'FAIL  spare clusters' $(PIN_CHECK)/spares_bad.log
 
 # The same check on the hand-off LEF, and on edited copies of a LEF that it must refuse
 .PHONY: check-pins check-pins-bad
@@ -95,6 +132,12 @@ check-pins-bad:
 clean:
 	rm -rf $(WORK)/results/ihp-sg13g2/saft/$(VARIANT) $(WORK)/logs/ihp-sg13g2/saft/$(VARIANT) \
 		$(WORK)/reports/ihp-sg13g2/saft/$(VARIANT) $(WORK)/objects/ihp-sg13g2/saft/$(VARIANT) $(STAMPS)
+
+# Nets whose wiring the ECO changed, against the base's final DEF
+.PHONY: eco-nets
+eco-nets:
+	python3 scripts/eco_nets.py $(WORK)/results/ihp-sg13g2/saft/base/6_final.def \
+		$(WORK)/results/ihp-sg13g2/saft/eco/6_final.def --touched $(WORK)/logs/ihp-sg13g2/saft/eco/6_0_eco.log
 
 # Functional slack of a stage
 STAGE ?= 3_place
@@ -111,17 +154,22 @@ ci:
 	signoff run signoff/saft.toml --early $(RESULTS)/3_place.odb -j $(CI_JOBS)
 	$(MAKE) check
 	$(MAKE) check-pins-bad
+	$(MAKE) check-spares-bad
+	$(MAKE) eco-rtl
+	signoff run signoff/saft.toml -D variant=eco --only lock,design,bench --out build/signoff/ci-eco -j $(CI_JOBS)
+	$(MAKE) eco-unit
+	$(MAKE) eco-unit-bad
 
 # Power breakdown of the final database, from the power and activity of a whole sign-off run: the clock
 # tree by part, the macros by clock, read and write against their bank use in the workload run, and flops
 # and logic by unit (run records). BREAKDOWN_RUN names the run in the tables.
-SIGNOFF_OUT ?= build/signoff/saft
+SIGNOFF_OUT ?= build/signoff/saft-$(VARIANT)
 BREAKDOWN_RUN ?= 10
-POWER := $(WORK)/power
+POWER := $(WORK)/power$(SUFFIX)
 .PHONY: power-breakdown
 power-breakdown: $(RESULTS)/6_final.odb
 	mkdir -p $(POWER)
-	BANK_BUILD=$(POWER)/banks scripts/bank_use.sh workload
+	DESIGN_JSON=$(DESIGN_JSON) BANK_BUILD=$(POWER)/banks scripts/bank_use.sh workload
 	SAFT_ODB=$(RESULTS)/6_final.odb SAFT_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 		SAFT_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl SAFT_SDC=constraints/func.sdc \
 		SAFT_OUT=$(POWER)/split.tsv openroad -no_init -exit scripts/power_split.tcl
@@ -130,6 +178,23 @@ power-breakdown: $(RESULTS)/6_final.odb
 		--figure $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(SIGNOFF_OUT)/report.json) \
 		> $(POWER)/breakdown.rst
 	cat $(POWER)/breakdown.rst
+
+# ECO RTL
+# The base layers keep release 1.1's RTL in rtl/. The ECO's RTL is a copy with the patches of eco/
+# applied in name order, and its design file lists the copy in place of rtl/.
+ECO_DIR := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-rtl
+eco-rtl: $(ECO_DIR)/design.json
+$(ECO_DIR)/design.json: design.json $(RTL) $(ECO_PATCHES)
+	test -n "$(ECO_PATCHES)" || { echo "eco-rtl: no patch in eco/"; exit 1; }
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_DIR) -p1 --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+		d["files"] = ["$(ECO_DIR)/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
+		json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
 
 # Four-state reset check of the RTL
 .PHONY: xcheck scan-check drc-extra
@@ -151,7 +216,7 @@ latency-mutant:
 # Hand-off views
 # Each Liberty view is written in a session with its corner alone, since with both loaded the fast
 # view takes the slow corner's clock-to-output times.
-VIEWS := $(WORK)/views
+VIEWS := $(WORK)/views$(SUFFIX)
 views: $(RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)
 	$(ORFS) do-generate_abstract CORNERS=slow
@@ -168,7 +233,7 @@ views: $(RESULTS)/6_final.odb
 	ls -l $(VIEWS)
 
 # Hand-off views held to the final database and the functional port budgets
-CHECK_VIEWS := $(WORK)/check_views
+CHECK_VIEWS := $(WORK)/check_views$(SUFFIX)
 .PHONY: check-views check-views-bad pin-table
 check-views:
 	mkdir -p $(CHECK_VIEWS)
@@ -190,19 +255,56 @@ pin-table:
 		--antenna-lef $(VIEWS)/saft.lef --antenna-run $(PIN_TABLE_RUN)
 
 # Everything from a clean checkout to GDS, the hand-off views, the project's own checks and the
-# whole sign-off run
-signoff: views
+# whole sign-off run: first the base layers, then the metal-only ECO on them, which is the release
+.PHONY: signoff signoff-variant eco eco-refuse eco-paths
+signoff:
 	status=0; \
-	$(MAKE) check || status=1; \
+	$(MAKE) signoff-variant VARIANT=base || status=1; \
+	$(MAKE) eco-rtl || exit 1; \
+	$(MAKE) signoff-variant VARIANT=eco DESIGN_JSON=$(ECO_DIR)/design.json || status=1; \
+	exit $$status
+
+# The ECO's database, views and GDS from the base's final database
+eco:
+	$(MAKE) final
+	$(MAKE) eco-rtl
+	$(MAKE) views VARIANT=eco DESIGN_JSON=$(ECO_DIR)/design.json
+
+# The ECO stage must refuse a change for which no spare lies within 20 um of the pin that it drives
+ECO_REFUSE := $(WORK)/eco_refuse
+eco-refuse:
+	rm -rf $(ECO_REFUSE)
+	mkdir -p $(ECO_REFUSE)/results/ihp-sg13g2/saft/eco
+	cp $(WORK)/results/ihp-sg13g2/saft/base/6_final.odb $(ECO_REFUSE)/results/ihp-sg13g2/saft/eco/6_0_base.odb
+	cp $(WORK)/results/ihp-sg13g2/saft/base/6_final.sdc $(ECO_REFUSE)/results/ihp-sg13g2/saft/eco/6_0_base.sdc
+	! $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_REFUSE) \
+		FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) SAFT_RTL="$(RTL)" SAFT_PERIOD_PS=$(PERIOD_PS) \
+		run RUN_SCRIPT=flow/spare_eco.tcl RUN_LOG_NAME_STEM=6_0_eco SAFT_ECO_CHANGES="$(sort $(wildcard eco/*.tcl))" \
+		SAFT_SPARE_DISTANCE=20 > $(ECO_REFUSE)/eco.log 2>&1 || { echo "eco-refuse: the ECO was not refused"; exit 1; }
+	grep 'spare_eco: refused' $(ECO_REFUSE)/eco.log
+	test ! -f $(ECO_REFUSE)/results/ihp-sg13g2/saft/eco/6_1_fill.odb
+
+# One variant: views, own checks and the sign-off at the release bars
+signoff-variant: views
+	status=0; \
+	if [ "$(VARIANT)" = eco ]; then \
+		$(MAKE) xcheck-eco || status=1; \
+		$(MAKE) latency-eco || status=1; \
+		$(MAKE) eco-unit || status=1; \
+		$(MAKE) eco-refuse || status=1; \
+	else \
+		$(MAKE) check || status=1; \
+		$(MAKE) xcheck || status=1; \
+		$(MAKE) latency || status=1; \
+	fi; \
+	$(MAKE) check-spares || status=1; \
 	$(MAKE) timing STAGE=6_final || status=1; \
-	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan-check || status=1; \
-	$(MAKE) latency || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) check-pins || status=1; \
 	$(MAKE) macro-hold CORNER=slow || status=1; \
 	$(MAKE) macro-hold CORNER=fast || status=1; \
-	signoff run signoff/saft.toml --release -j $(CI_JOBS) || status=1; \
+	signoff run signoff/saft.toml -D variant=$(VARIANT) --release -j $(CI_JOBS) || status=1; \
 	exit $$status
 
 # The kit's extra DRC rules on the final GDS. A release of this size leaves them out, and on run 09's GDS
@@ -212,9 +314,9 @@ signoff: views
 DRC_PATIENCE ?= 10
 drc-extra: $(RESULTS)/6_final.odb
 	mkdir -p build/signoff
-	sed -e '1i name = "saft"' -e '1i patience = $(DRC_PATIENCE)' -e 's/^extra_rules = false$$/extra_rules = true/' signoff/saft.toml > build/signoff/saft_extra.toml
+	sed -e '1i patience = $(DRC_PATIENCE)' -e 's/^extra_rules = false$$/extra_rules = true/' signoff/saft.toml > build/signoff/saft_extra.toml
 	grep -q '^extra_rules = true$$' build/signoff/saft_extra.toml
-	signoff run build/signoff/saft_extra.toml --only drc --out build/signoff/drc-extra -j $(CI_JOBS)
+	signoff run build/signoff/saft_extra.toml -D variant=$(VARIANT) --only drc --out build/signoff/drc-extra$(SUFFIX) -j $(CI_JOBS)
 
 # The latch-up rules LU.c and LU.c1 alone, from the kit's extra deck in KLayout's deep (hierarchical)
 # mode: an own check that takes minutes where the sign-off's flat run of their deck takes hours. The
@@ -229,7 +331,28 @@ drc-lu: $(RESULTS)/6_final.odb
 drc-lu-bad:
 	$(PYTHON_EXE) scripts/kit_rules_bad.py $(WORK)/drc_lu_bad
 
+# Paths through the spares that the ECO uses, by corner, on the sign-off's parasitics
+eco-paths: $(RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=scripts/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths_$(CORNER) SAFT_CORNER=$(CORNER) \
+		SAFT_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(if $(filter slow,$(CORNER)),slow_1p08V_125C,fast_1p32V_m40C).spef
+
 # Hold slack at every SRAM input, by corner
 CORNER ?= slow
 macro-hold: $(RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=scripts/macro_hold.tcl RUN_LOG_NAME_STEM=macro_hold_$(CORNER) SAFT_CORNER=$(CORNER)
+
+# ECO RTL checks
+# The project's own checks on the patched copy, each in its own folder. eco-unit-bad must see the pixel loop
+# bench fail on the unchanged loop and on a copy whose read enable drops the drain read.
+ECO_CHECKS := build/eco-checks
+.PHONY: latency-eco xcheck-eco bank-use-eco eco-unit eco-unit-bad
+latency-eco: $(ECO_DIR)/design.json
+	DESIGN_JSON=$(ECO_DIR)/design.json LATENCY_BUILD=$(ECO_CHECKS)/latency scripts/pixel_latency.sh
+xcheck-eco: $(ECO_DIR)/design.json
+	DESIGN_JSON=$(ECO_DIR)/design.json XCHECK_BUILD=$(ECO_CHECKS)/xcheck scripts/xcheck.sh
+bank-use-eco: $(ECO_DIR)/design.json
+	DESIGN_JSON=$(ECO_DIR)/design.json BANK_BUILD=$(ECO_CHECKS)/bank_use scripts/bank_use.sh workload
+eco-unit: $(ECO_DIR)/design.json
+	DESIGN_JSON=$(ECO_DIR)/design.json ECO_UNIT_BUILD=$(ECO_CHECKS)/unit scripts/eco_unit.sh
+eco-unit-bad: $(ECO_DIR)/design.json
+	DESIGN_JSON=$(ECO_DIR)/design.json scripts/eco_unit_bad.sh
