@@ -85,5 +85,18 @@ foreach cluster $clusters {
     $inst setDoNotTouch 1
   }
 }
-global_connect
+
+# Supply pins
+# global_connect skips a dont_touch cell, so the spares are joined to the rails here.
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set dont_touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach {pin net} {VDD VDD VSS VSS} {
+    [$inst findITerm $pin] connect [$block findNet $net]
+  }
+  $inst setDoNotTouch $dont_touch
+}
 puts "spares: $made spares and $tie_count ties in [llength $clusters] clusters"

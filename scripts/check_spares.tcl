@@ -75,6 +75,12 @@ foreach cluster $clusters {
     if {![$inst isPlaced]} {
       lappend problems "[$inst getName] not placed"
     }
+    foreach pin {VDD VSS} {
+      set supply [[$inst findITerm $pin] getNet]
+      if {$supply eq "NULL" || [$supply getName] ne $pin} {
+        lappend problems "[$inst getName] $pin is not on $pin"
+      }
+    }
     if {$master eq "sg13g2_tielo"} {
       incr ties
       if {![$inst isDoNotTouch]} {
