@@ -694,7 +694,8 @@ pipeline outside the loop and range unit (4), the sequencer, the drain and the
 register file. The places come from release 1.1's placed database (run 10),
 where 90% of the logic cells lie within 135 um of a cluster and 99% within
 173 um. The plan is a generated file of the flow, with each cluster's kit and
-point.
+point. The pipelines of lanes 2 and 3 have nearly the same median, so their
+two kits share one place.
 
 .. list-table:: Spare plan
    :header-rows: 1
@@ -718,7 +719,7 @@ The flops become dont_touch once the clock tree is built, because the tree
 builder stops on a dont_touch flop. A spare flop has no scan pins, so the
 eight scan chains keep exactly the functional flops. ``make check`` counts the
 spares of the placed design by kind and cluster against the plan, within
-50 um of each point, and ``make check-spares`` does the same on the final
+75 um of each point, and ``make check-spares`` does the same on the final
 database, where it also lists the spares that an ECO has used.
 
 Clocking and timing

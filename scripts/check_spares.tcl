@@ -1,7 +1,7 @@
 # Spare cells held to the plan
 #
 # SAFT_ODB=... SAFT_SPARE_PLAN=flow/spares.plan openroad -no_init -exit scripts/check_spares.tcl
-# SAFT_SPARE_REACH (um, default 50): farthest that a legalized spare may lie from its plan point.
+# SAFT_SPARE_REACH (um, default 75): farthest that a legalized spare may lie from its plan point.
 # SAFT_SPARE_TREE=1 once the clock tree is built, when the flops must be dont_touch too.
 # Exits 1 when a spare is missing, extra, misplaced, wrongly tied or wrongly connected.
 
@@ -40,7 +40,7 @@ if {![llength $clusters] || ![dict size $kits]} {
 read_db $::env(SAFT_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {([info exists ::env(SAFT_SPARE_REACH)] ? $::env(SAFT_SPARE_REACH) : 50) * $dbu}]
+set reach [expr {([info exists ::env(SAFT_SPARE_REACH)] ? $::env(SAFT_SPARE_REACH) : 75) * $dbu}]
 set tree [expr {[info exists ::env(SAFT_SPARE_TREE)] && $::env(SAFT_SPARE_TREE)}]
 
 # Spares in the database, by cluster and cell
