@@ -125,7 +125,7 @@ check-spares-bad:
 # The same check on the hand-off LEF, and on edited copies of a LEF that it must refuse
 .PHONY: check-pins check-pins-bad
 check-pins:
-	python3 scripts/check_pins.py $(WORK)/views/saft.lef doc/integration.rst
+	python3 scripts/check_pins.py $(VIEWS)/saft.lef doc/integration.rst
 check-pins-bad:
 	scripts/check_pins_bad.sh $(PIN_CHECK)/place.lef $(PIN_CHECK)/bad
 
