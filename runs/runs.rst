@@ -9,7 +9,7 @@ the sign-off's figure at the typical corner on the workload run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 10 14 10 8 10 10 8 8 8 8
+   :widths: 6 10 14 10 8 10 10 8 8 8 8 8
 
    * - Run
      - Commit
@@ -22,6 +22,7 @@ the sign-off's figure at the typical corner on the workload run.
      - Cells
      - Area (mm2)
      - Power (mW)
+     - Spares
    * - 01
      - ``cc2aabd``
      - placement
@@ -32,6 +33,7 @@ the sign-off's figure at the typical corner on the workload run.
      - 
      - 38,948
      - 0.711
+     - 
      - 
    * - 02
      - ``cc2aabd``
@@ -44,6 +46,7 @@ the sign-off's figure at the typical corner on the workload run.
      - 41,905
      - 0.816
      - 
+     - 
    * - 03
      - ``bd73099``
      - GDS, whole sign-off
@@ -54,6 +57,7 @@ the sign-off's figure at the typical corner on the workload run.
      - 0 (deck with extra rules)
      - 39,122
      - 0.822
+     - 
      - 
    * - 04
      - ``7ea5e8e``
@@ -66,9 +70,11 @@ the sign-off's figure at the typical corner on the workload run.
      - 39,222
      - 0.830
      - 
+     - 
    * - 05
      - ``181e7f9``
      - stopped in the clock stage
+     - 
      - 
      - 
      - 
@@ -88,7 +94,7 @@ the sign-off's figure at the typical corner on the workload run.
      - 39,092
      - 0.828
      - 58.3
-
+     - 
    * - 07
      - ``c7fc938``
      - GDS, SIGNOFF PASS
@@ -100,6 +106,7 @@ the sign-off's figure at the typical corner on the workload run.
      - 39,119
      - 0.828
      - 58.3
+     - 
    * - 08a
      - ``0557b63``
      - GDS, whole sign-off: antenna, record
@@ -111,6 +118,7 @@ the sign-off's figure at the typical corner on the workload run.
      - 39,098
      - 0.828
      - 58.7
+     - 
    * - 08
      - ``d6c3a87``
      - GDS, one antenna net in the flow's check
@@ -119,6 +127,7 @@ the sign-off's figure at the typical corner on the workload run.
      - 
      - 0
      - 0 (router)
+     - 
      - 
      - 
      - 
@@ -133,6 +142,7 @@ the sign-off's figure at the typical corner on the workload run.
      - 39,106
      - 0.827
      - 58.4
+     - 
    * - 09
      - ``f7f6f08``
      - GDS, SIGNOFF PASS
@@ -144,9 +154,11 @@ the sign-off's figure at the typical corner on the workload run.
      - 39,106
      - 0.827
      - 58.4
+     - 
    * - 10a
      - uncommitted: ``a4b3da9`` without ``flow/clock_slew.tcl``
      - stopped at global route
+     - 
      - 
      - 
      - 
@@ -166,12 +178,51 @@ the sign-off's figure at the typical corner on the workload run.
      - 38,822
      - 0.755
      - 45.6
+     - 
+   * - 11a
+     - ``d1584b7``
+     - GDS, sign-off failed (grid, ir)
+     - +0.778
+     - 0
+     - +0.075
+     - 0
+     - 0 (deck)
+     - 39,863
+     - 0.769
+     - 45.8
+     - 766
+   * - 11
+     - ``00a8c6e``
+     - GDS, SIGNOFF PASS (base layers)
+     - +0.778
+     - 0
+     - +0.075
+     - 0
+     - 0 (deck)
+     - 39,863
+     - 0.769
+     - 45.8
+     - 766
+   * - 12
+     - ``00a8c6e``
+     - metal-only ECO on run 11, GDS, all but frozen passed; frozen passed alone
+     - +0.778
+     - 0
+     - +0.075
+     - 0
+     - 0 (deck)
+     - 39,863
+     - 0.769
+     - 44.7
+     - 762 free, 4 used
 
 Records: `Run 01 <01-first-placement.rst>`_, `Run 02 <02-first-route.rst>`_,
 `Run 03 <03-margins-and-ties.rst>`_, `Run 04 <04-clock-trunk.rst>`_,
 `Run 06 <06-frozen-rtl.rst>`_, `Run 07 <07-sram-outputs.rst>`_,
 `Runs 08a, 08 and 08r <08-framing-and-antennas.rst>`_, `Run 09 <09-release.rst>`_ (release 1.0) and
-`Run 10 <10-power.rst>`_ (release 1.1). Figures of runs 04, 06, 07, 08a, 08r,
-09 and 10 are sign-off's, the others the flow's where marked.
-``runs/signoff.csv`` holds the main figures of run 10, written by
-``signoff run --record``.
+`Run 10 <10-power.rst>`_ (release 1.1), `Runs 11a and 11 <11-spares.rst>`_
+(base layers of release 1.2) and `Run 12 <12-eco.rst>`_ (release 1.2).
+Figures of runs 04, 06, 07, 08a, 08r and 09 to 12 are sign-off's, the others
+the flow's where marked. Spares are the spare cells of the base layers, ties
+aside. ``runs/signoff.csv`` holds the main figures of run 11 (``saft-base``)
+and run 12 (``saft-eco``), written by ``signoff run --record``.
