@@ -164,3 +164,13 @@ The own checks on run 12 passed: ``check-spares`` (4 used, 762 free, 51 of
 ``check-views-bad``, ``check-pins``, ``macro-hold`` (+0.208 ns slow,
 +0.092 ns fast), ``xcheck-eco``, ``latency-eco`` (4 cycles),
 ``eco-unit``, ``eco-unit-bad``, ``eco-refuse`` and ``bank-use-eco``.
+
+The fresh clone's ``make signoff`` (README) ran the corrected configuration
+in whole on a byte-identical database: ``SIGNOFF PASS saft-eco: 31 passed``
+with ``--release``, including ``frozen`` (12 of 12) and the record check.
+
+``make drc-extra VARIANT=eco`` (the kit's extra rules, 3 jobs) was started on
+run 12's GDS. After 2 h 5 min seven of its nine decks had ended
+with 0 markers (extra1, extra2, extra3, extra5, wells, front and back), and
+extra0 and extra4, whose deck holds LU.c and LU.c1, were still running, so no
+verdict is recorded. ``make drc-lu`` gave 0 markers on LU.c and LU.c1.
