@@ -25,7 +25,7 @@ SYNTH_INPUTS := $(DESIGN_JSON) $(RTL) flow/config.mk constraints/func.sdc constr
 FLOORPLAN_INPUTS := flow/setup.tcl flow/tracks.tcl flow/route.tcl flow/scan.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/pins.tcl flow/global_place.tcl flow/stitch.tcl flow/ties.tcl flow/place.tcl flow/antenna.tcl flow/spares.tcl flow/spares.plan
 CTS_INPUTS := flow/trunk.tcl flow/clock.tcl flow/clock_slew.tcl flow/balance.tcl
-ROUTE_INPUTS := flow/eco.tcl flow/extract.tcl
+ROUTE_INPUTS := flow/global_route.tcl flow/eco.tcl flow/extract.tcl
 
 .PHONY: all synth floorplan place cts route final check timing clean ci views signoff FORCE
 all: place

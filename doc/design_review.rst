@@ -258,3 +258,57 @@ specification* or the reason for none, and the test or run that covers it.
        ``make latency-eco`` gives 4 cycles at worst over 708,240
        contributions, and ``make bank-use-eco`` gives 11,296 reads a bank in
        the workload run, every one of them used.
+   * - 22
+     - Release 1.3's clock gating as first planned gave each lane one gate.
+       The lane's front end sits beside the store in the middle of the
+       block and its loop and read data register at its bank, up to a
+       millimetre away, so the tree behind that one gate would have to span
+       both, with several more levels than the 0.45 ns that the enable's
+       budget allowed, and with its branch shared by no other flop.
+     - medium
+     - Each lane has a front-end gate and a loop gate. The loop's gate opens
+       as soon as the front end holds a contribution, so ``busy`` is
+       clocked whenever it could change, and ``busy`` is itself a term of
+       the loop's enable. The enable budget allows 0.6 ns of gate clock
+       ahead of the flops.
+     - gate probe (``make gate-probe``), every testbench run; the enables'
+       setup and hold in the sign-off timing
+   * - 23
+     - The gate probe as first planned checked that a load enable is low
+       whenever a load condition holds, which is the wrong way round, and
+       for a gate whose registers lost their own condition the check is
+       empty. ``busy`` was not among the flops checked behind a closed
+       pipeline gate.
+     - medium
+     - The probe asserts that a load enable is never low while a load
+       condition of its registers holds, that a closed pipeline gate has all
+       its valid flops, ``busy`` and valid inputs at 0, and the testbench
+       runs check every port against the reference model.
+     - gate probe, and ``make gate-probe-bad``, which must see it fail on
+       copies with a narrowed enable
+   * - 24
+     - The first gated RTL put the sequencer's issue position (reset to
+       column 31, group 31) behind a gate opened by ``advance``. In the
+       testbench's two-state simulation the core reset can already be low
+       at the start, so the gated flops saw neither a reset edge nor a clock
+       edge during reset, kept their random start values, and the first
+       focus took column 1's offset. Seven of the twelve runs failed at the
+       first image beat. The slot flags and ``history`` behind gates would
+       have had the same fault.
+     - high
+     - A gated flop whose reset value is read before its first load is a
+       term of its own gate's enable (lane valids, ``busy``,
+       ``read_landing``) or stays on the free clock (issue position,
+       ``history``, slot flags). In silicon the asynchronous reset needs no
+       clock, so this concerns the simulations that judge the design.
+     - all twelve testbench runs on RTL and netlists
+   * - 25
+     - The plan gave the output register's enable as wider than ``take``
+       without saying that ``take`` requires a filled buffer, counted 11
+       terms in the lane enable where there are up to 15, gave no reset for
+       ``read_landing`` and left the gate count in Clocking and timing at
+       172.
+     - low
+     - Wording corrected, ``read_landing`` has an asynchronous reset, and
+       the gate count is 188.
+     - review of the text

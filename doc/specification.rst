@@ -480,6 +480,161 @@ synchronizers and holds the SRAMs disabled. There are eight chains, 0 to 6 on
 ``clk`` and 7 on ``ring_clk``, so no chain crosses a clock. Shift runs both
 clocks at 25 MHz.
 
+Clock gating
+~~~~~~~~~~~~
+
+Most flops in this design are clocked in every cycle although they load new
+values in few of them. Run 10's power breakdown (run records, Run 10) gives
+each lane's 455 flops 1.41 mW at their clock pins, the drain's 371 flops
+1.19 mW and the sequencer's 208 flops 0.73 mW, while a lane's pipeline holds
+work in 12,408 of the workload run's 26,221 cycles. The store's 2,624 flops
+behind their 160 clock gates take 0.20 mW. From release 1.3 the lanes, the
+drain and the sequencer have clock gates of their own, of the same kind as
+the store's (``sg13g2_slgcp_1`` behind ``saft_clock_gate``, with ``scan_en``
+as the test enable).
+
+A gate's enable is computed in a cycle and lets through the clock edge that
+ends that cycle. We use two kinds of enable. A load enable is the condition
+under which a register loads, or a condition that contains it. Where the two
+are equal the register loses its own enable and loads on every gated edge,
+as the store's bins do. Where the gate's enable is wider, the register keeps
+its own condition, and a gated edge without it loads the value it holds.
+A pipeline enable covers a group whose registers load in every cycle today.
+It is the OR of every valid flop of the group and of the valid inputs that
+feed it. While it is low, every valid flop of the group is 0 and loads 0, so
+stopping the clock changes none of them. The data registers then hold stale
+values, which no reader uses, because every data register is read only under
+the valid flop that was loaded at the same edge, and that edge was let
+through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 30 12
+
+   * - Gate
+     - Registers
+     - Enable
+     - Flops
+   * - ``u_lane[k].u_unit.u_front_gate``
+     - issue fields, range root, window pick
+     - ``issue_valid`` or any ``front_valid`` bit (pipeline)
+     - 196
+   * - ``u_lane[k].u_unit.u_loop_gate``
+     - pixel loop, bank read data register, ``busy``
+     - any ``front_valid`` bit, ``drain_read``, the loop's ``pending`` or
+       ``busy`` (pipeline)
+     - 260
+   * - ``u_drain.u_entry[e].u_gate``
+     - entry ``e``'s data, tag and last flag
+     - ``push`` with ``write_pointer`` at ``e`` (load, equal)
+     - 130 each
+   * - ``u_drain.u_output_gate``
+     - ``img_data``
+     - ``entries`` not 0 (load, wider than ``take``)
+     - 64
+   * - ``u_drain.u_read_gate``
+     - ``read_slot``, ``read_group``, ``read_left``, ``read_clears``,
+       ``flag_slot``, ``drain_address``
+     - ``drain_accept`` or ``reading`` (load, wider)
+     - 32
+   * - ``u_sequencer.u_column_gate``
+     - ``issue_range``, ``issue_weight``
+     - ``advance`` and ``column_change`` (load, equal)
+     - 24
+   * - ``u_sequencer.u_store_gate``
+     - ``store_column``
+     - ``warp_done`` (load, equal)
+     - 15
+   * - ``u_sequencer.u_boundary_gate``
+     - ``drain_column``, ``drain_kind``, ``drain_stride``, ``drain_group``,
+       ``last_column``
+     - ``phase`` at ``SCAN``, or ``last_issue`` (load, wider)
+     - 39
+
+That makes 16 new gates, 188 in all with the store's, the warp's and the
+registers'. A lane has two gates because its front end sits in the middle of
+the block beside the store, while its loop and read data register sit at its
+bank's pin edge, up to a millimetre away, and one tree behind one gate would
+span both. The loop's ``pending`` is the OR of ``accept_valid``,
+``accept_read``, ``read_valid``, ``data_valid``, ``sum_valid``, ``held_valid``
+and one new flop with a reset, ``read_landing``, which is ``accept_read`` a
+cycle later. A drain read has no valid of its own in the lane after the
+accept stage, and its word reaches the bank read data register at the edge
+after the bank has taken the read, so ``read_landing`` keeps the loop open
+for that edge. ``held_valid`` is part of the enable because a contribution
+behind a closed gate must not meet a stale held sum. The loop's gate opens
+as soon as the front end holds a contribution, so that ``busy``, the OR of
+the front end's and the loop's valids a cycle late, is clocked in every
+cycle in which it could change. ``busy`` itself is a term so that the gate
+stays open until it has fallen.
+
+The output gate leaves ``img_ready`` out of its enable. The port's input
+budget is set against the registers' clock, and a gate's clock arrives
+earlier than that, so ``img_ready`` feeds only ``take`` behind the gate.
+``take`` already requires ``entries`` not 0, and ``img_data`` has no other
+source, so the gate passes every edge at which it loads. The span pipeline of
+the sequencer (``span``, ``ahead_range``) stays on the free clock, because
+it must follow a new pitch within the settling cycles of an apply and its
+value has to be right in the first cycle of a focus. Control flops that load
+in every cycle (phases, counters, pointers, the drain's read flight and the
+image stream's valid) also stay on the free clock, as do the issue position,
+``history`` and the slot flags (see Reset below). The issue fields that load
+at every ``advance`` (``issue_address``, ``issue_first``) are 11 flops that
+load in half the cycles, too few to pay for a gate.
+
+Enable timing. An enable is launched by flops at the registers' clock
+arrival and is captured by the gate's latch at the gate's own clock pin,
+which sits above the local tree that the gate drives. A lane's loop gate
+drives 260 flops within about 200 um, three levels of tree, and with the
+gate's own delay the gate sees its clock up to about 0.6 ns before the flops
+that launch its enable. With 0.3 ns of uncertainty and up to 0.37 ns of the
+gate's setup at slow, about 8.7 ns is left of the 10 ns period for the
+clock-to-output, the OR of up to 15 terms and the wire from the sequencer and
+the drain, which can be half the block's width (1.75 mm) from a lane. The
+sequencer's ``advance`` goes through the column-order compare and is the
+longest enable logic, about 2 ns at slow. The gates' enables are timed as
+setup and hold checks at the gates in both modes.
+
+Reset. Every flop behind a new gate that had an asynchronous reset keeps it,
+and in silicon a reset needs no clock. All enables are built from flops that
+the core reset clears, so every new gate closes while the core is held in
+reset. The latch in the gate is transparent only while the clock is low, so
+an enable that falls with an asynchronous reset in the high phase cannot cut
+the clock pulse short. After a core reset in mid-record, the stale words in a
+lane, an entry or the boundary registers are read by nothing, since their
+valid or load flops were cleared. Simulation, however, applies an
+asynchronous reset only at an edge of the reset or of the clock, and the
+core reset can already be low when a two-state simulation starts. A gated
+flop whose reset value is read before its first load is therefore either a
+term of its own gate's enable, which opens the gate while it holds 1 (the
+lanes' valids, ``busy`` and ``read_landing``), or stays on the free clock
+(the issue position, whose 31 selects column 0's offset before the first
+focus, ``history`` and the slot flags). The reset values of the drain's read
+fields and the boundary registers are never read.
+
+Scan shift. ``scan_en`` is each new gate's test enable, so shift clocks every
+flop behind it, and the chains are the same as without the gates but for
+``read_landing``, one flop in each lane. In capture the gates follow their
+functional enables.
+
+Ring access. A ring write lands in the registers, whose own gates are
+unchanged. The sequencer's phase logic stays on the free clock and sees an
+apply or flush request in the next cycle. A new pitch reaches ``span`` and
+``ahead_range`` on the free clock during the settle cycles, and a new weight
+reaches ``issue_weight`` at the focus's first column, which loads
+``u_column_gate``'s registers.
+
+The gate probe (``tests/gating``) wraps every testbench run. For each new
+gate it counts the cycles in which the gate is open and the cycles in which
+its group holds work, and it asserts at every edge that a closed gate would
+have changed none of its registers: a load enable is never low while one of
+its registers' own load conditions holds, and a pipeline gate's valid flops,
+``busy`` and valid inputs are all 0 when it is closed. Expected savings from
+the breakdown of run 12 (run records, Run 12), with each group's share of the
+local clock tree taken as about 0.95 uW a flop: lanes 3.7 mW (49% open),
+drain 1.4 mW, sequencer 0.3 mW, about 5.4 mW in all against release 1.2's
+44.74 mW.
+
 Floorplan
 ---------
 
@@ -740,7 +895,7 @@ apart. Every path from the middle to a tap has the same length and the same
 buffers (``sg13g2_buf_16``, with at most 450 um of wire between two), which
 makes 35 buffers in all. Each sink of ``clk`` (flops, clock gate inputs and
 SRAM clock pins) is moved to the nearest tap. The tree builder then builds a
-local tree below each tap and behind each of the 172 clock gates, in clusters
+local tree below each tap and behind each of the 172 clock gates (188 from release 1.3), in clusters
 of 8 within 50 um and with up to 200 um between buffers, so that no clock net
 has more than eight loads. From release 1.1 its buffers are ``sg13g2_buf_4``
 at every level and ``sg13g2_buf_2`` at the cluster leaves, without dummy

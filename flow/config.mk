@@ -92,6 +92,7 @@ export SAFT_CLOCK_DUMMY_LOADS = 0
 export SAFT_CLOCK_SLEW = 0.15
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -201,6 +201,7 @@ module saft #(
   ) u_sequencer (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .warp_go             (warp_go),
     .warp_started        (warp_started),
     .warp_done           (warp_done),
@@ -252,6 +253,7 @@ module saft #(
       .clk           (clk),
       .rst_n         (core_rst_n),
       .scan_mode     (scan_mode),
+      .scan_en       (scan_en),
       .issue_valid   (issue_valid),
       .issue_range   (issue_range),
       .issue_group   (issue_group),
@@ -273,6 +275,7 @@ module saft #(
   saft_drain u_drain (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .drain_request (drain_request),
     .drain_column  (drain_column),
     .drain_kind    (drain_kind),

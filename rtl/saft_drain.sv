@@ -1,9 +1,11 @@
 // Column drain. A request is taken once the reads of the one before have landed: its tag goes into a two-entry
 // buffer at once, and its row groups are then read from the four banks while the buffer has room for them. Each
-// group is sent as two beats, so the image stream may stall for any length and the reads simply wait.
+// group is sent as two beats, so the image stream may stall for any length and the reads simply wait. Each buffer
+// entry, the read fields and the output data run on clocks gated by their loads.
 module saft_drain (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         drain_request,
   input  logic [14:0]  drain_column,
   input  logic [1:0]   drain_kind,
@@ -61,14 +63,9 @@ module saft_drain (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
-      read_slot <= '0;
-      read_group <= '0;
-      read_left <= '0;
-      read_clears <= 1'b0;
       drain_read <= 1'b0;
       read_last <= 1'b0;
       flag_clear <= 1'b0;
-      flag_slot <= '0;
       flight <= '0;
       flight_last <= '0;
     end else begin
@@ -77,23 +74,43 @@ module saft_drain (
       flag_clear <= read_now && read_left == 6'd1 && read_clears;
       flight <= {flight[READ_LATENCY-2:0], drain_read};
       flight_last <= {flight_last[READ_LATENCY-2:0], read_last};
-      if (drain_accept) begin
+      if (drain_accept)
         reading <= 1'b1;
-        read_slot <= drain_column[4:0];
-        read_group <= drain_kind == DWELL_REPORT ? drain_group : 5'd0;
-        read_left <= drain_kind == DWELL_REPORT ? 6'(drain_stride) + 6'd1 : 6'd32;
-        read_clears <= drain_kind != DWELL_REPORT;
-        flag_slot <= drain_column[4:0];
-      end else if (read_now) begin
-        read_group <= read_group + 5'd1;
-        read_left <= read_left - 6'd1;
-        if (read_left == 6'd1)
-          reading <= 1'b0;
-      end
+      else if (read_now && read_left == 6'd1)
+        reading <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read fields
+  logic read_clock;
+
+  saft_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (drain_accept || reading),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= '0;
+      read_group <= '0;
+      read_left <= '0;
+      read_clears <= 1'b0;
+      flag_slot <= '0;
+    end else if (drain_accept) begin
+      read_slot <= drain_column[4:0];
+      read_group <= drain_kind == DWELL_REPORT ? drain_group : 5'd0;
+      read_left <= drain_kind == DWELL_REPORT ? 6'(drain_stride) + 6'd1 : 6'd32;
+      read_clears <= drain_kind != DWELL_REPORT;
+      flag_slot <= drain_column[4:0];
+    end else if (read_now) begin
+      read_group <= read_group + 5'd1;
+      read_left <= read_left - 6'd1;
+    end
+  end
+
+  always_ff @(posedge read_clock) begin
     if (read_now)
       drain_address <= {read_slot, read_group};
   end
@@ -107,11 +124,20 @@ module saft_drain (
   assign tag = {39'd0, drain_group, drain_stride, drain_kind, 1'b0, drain_column};
   assign push = drain_accept || flight[READ_LATENCY-1];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[write_pointer] <= drain_accept ? {64'd0, tag} : lane_data;
-      entry_tag[write_pointer] <= drain_accept;
-      entry_last[write_pointer] <= flight_last[READ_LATENCY-1];
+  for (genvar e = 0; e < DEPTH; e++) begin : u_entry
+    logic entry_clock;
+
+    saft_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_data[e] <= drain_accept ? {64'd0, tag} : lane_data;
+      entry_tag[e] <= drain_accept;
+      entry_last[e] <= flight_last[READ_LATENCY-1];
     end
   end
 
@@ -146,7 +172,19 @@ module saft_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Output data
+  // The gate leaves img_ready out of its enable, because the gate's clock arrives ahead of the registers' clock
+  // that the port's input budget is set against. take keeps the data when the stream stalls.
+  logic output_clock;
+
+  saft_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (entries != 2'd0),
+    .test_enable (scan_en),
+    .gated_clock (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
     if (take) begin
       if (half)
         img_data <= entry_data[read_pointer][127:64];

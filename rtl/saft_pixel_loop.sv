@@ -19,7 +19,8 @@ module saft_pixel_loop (
   output logic        bank_write_enable,
   output logic [9:0]  bank_write_address,
   output logic [31:0] bank_write_data,
-  output logic        active
+  output logic        active,
+  output logic        pending
 );
 
   // E0: accept
@@ -61,11 +62,16 @@ module saft_pixel_loop (
 
   assign product = $signed(accept_sample) * $signed({1'b0, accept_weight});
 
+  logic        read_landing;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       read_valid <= 1'b0;
-    else
+      read_landing <= 1'b0;
+    end else begin
       read_valid <= accept_valid;
+      read_landing <= accept_read;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -159,5 +165,10 @@ module saft_pixel_loop (
   assign bank_write_data = sum;
 
   assign active = accept_valid || read_valid || data_valid || sum_valid;
+
+  // Lane clock enable. A drain read has no valid past E0, so read_landing keeps the clock for the edge that
+  // registers its word, and held_valid keeps it until no stale held sum can be matched.
+  assign pending = accept_valid || accept_read || read_valid || read_landing || data_valid || sum_valid
+                   || held_valid;
 
 endmodule

@@ -2,12 +2,14 @@
 // one column at a time, and then it issues the warped record's 1,024 contributions to the lanes, column offset by
 // column offset. It keeps the slot flags and the last focused column, and raises warp_go so that the next warp writes
 // its first bin just after the focus has read the store for the last time. A flush waits for the records that were
-// complete when it was requested, and an apply waits for a pending flush.
+// complete when it was requested, and an apply waits for a pending flush. The registers that load at a new column,
+// at a warp's end and at a record boundary run on clocks gated by those loads.
 module saft_sequencer #(
   parameter int LANES = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   output logic             warp_go,
   input  logic             warp_started,
   input  logic             warp_done,
@@ -99,10 +101,17 @@ module saft_sequencer #(
       warp_pending <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (warp_done)
-      store_column <= warp_column;
-  end
+  logic store_clock;
+
+  saft_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (warp_done),
+    .test_enable (scan_en),
+    .gated_clock (store_clock)
+  );
+
+  always_ff @(posedge store_clock)
+    store_column <= warp_column;
 
   assign warp_go = !warp_pending && !store_full && (phase != FOCUS || {issue_column, issue_group} >= 10'(WARP_START));
 
@@ -211,17 +220,12 @@ module saft_sequencer #(
       scan_left <= '0;
       prepare_left <= '0;
       store_full <= 1'b0;
-      last_column <= '0;
       history <= 1'b0;
       order_checked <= 1'b0;
       apply_take <= 1'b0;
       flush_done <= 1'b0;
       order_event <= 1'b0;
       drain_request <= 1'b0;
-      drain_column <= '0;
-      drain_kind <= '0;
-      drain_stride <= '0;
-      drain_group <= '0;
     end else begin
       apply_take <= 1'b0;
       flush_done <= 1'b0;
@@ -273,13 +277,8 @@ module saft_sequencer #(
           end else if (!drain_request) begin
             scan_column <= scan_column + 15'd1;
             scan_left <= scan_left - 6'd1;
-            if (flags[scan_column[4:0]]) begin
+            if (flags[scan_column[4:0]])
               drain_request <= 1'b1;
-              drain_column <= scan_column;
-              drain_kind <= scan_reason == SKIP ? 2'd1 : 2'd2;
-              drain_stride <= '0;
-              drain_group <= '0;
-            end
           end
         end
 
@@ -289,18 +288,11 @@ module saft_sequencer #(
             phase <= READY;
         end
 
-        // The post-focus drain is loaded now and requested once the last pixel is written.
         FOCUS: begin
           if (last_issue) begin
             phase <= SETTLE;
-            drain_column <= dwell_enable ? store_column : store_column - 15'd16;
-            drain_kind <= dwell_enable ? 2'd3 : 2'd0;
-            drain_stride <= dwell_enable ? dwell_stride : 2'd0;
-            drain_group <= dwell_enable ? dwell_group : 5'd0;
-            if (!dwell_enable) begin
-              last_column <= store_column;
+            if (!dwell_enable)
               history <= 1'b1;
-            end
           end
         end
 
@@ -313,6 +305,42 @@ module saft_sequencer #(
 
         default: phase <= READY;
       endcase
+    end
+  end
+
+  // Drain fields and last column
+  // A scan's drain is loaded as it is requested, and the post-focus drain at the last issue, to be requested once
+  // the last pixel is written.
+  logic boundary_clock;
+
+  saft_clock_gate u_boundary_gate (
+    .clk         (clk),
+    .enable      (phase == SCAN || last_issue),
+    .test_enable (scan_en),
+    .gated_clock (boundary_clock)
+  );
+
+  always_ff @(posedge boundary_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      last_column <= '0;
+      drain_column <= '0;
+      drain_kind <= '0;
+      drain_stride <= '0;
+      drain_group <= '0;
+    end else if (phase == SCAN) begin
+      if (!scan_end && !drain_request && flags[scan_column[4:0]]) begin
+        drain_column <= scan_column;
+        drain_kind <= scan_reason == SKIP ? 2'd1 : 2'd2;
+        drain_stride <= '0;
+        drain_group <= '0;
+      end
+    end else if (last_issue) begin
+      drain_column <= dwell_enable ? store_column : store_column - 15'd16;
+      drain_kind <= dwell_enable ? 2'd3 : 2'd0;
+      drain_stride <= dwell_enable ? dwell_stride : 2'd0;
+      drain_group <= dwell_enable ? dwell_group : 5'd0;
+      if (!dwell_enable)
+        last_column <= store_column;
     end
   end
 
@@ -329,6 +357,15 @@ module saft_sequencer #(
   end
 
   // Issue
+  logic column_clock;
+
+  saft_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (advance && column_change),
+    .test_enable (scan_en),
+    .gated_clock (column_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
@@ -346,10 +383,6 @@ module saft_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (advance && column_change) begin
-      issue_range <= ahead_range;
-      issue_weight <= weights[8*next_column +: 8];
-    end
     if (advance) begin
       if (dwell_enable) begin
         issue_address <= {store_column[4:0], dwell_group + 5'(next_phase)};
@@ -359,6 +392,11 @@ module saft_sequencer #(
         issue_first <= !flags[next_slot];
       end
     end
+  end
+
+  always_ff @(posedge column_clock) begin
+    issue_range <= ahead_range;
+    issue_weight <= weights[8*next_column +: 8];
   end
 
   // Idle
