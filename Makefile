@@ -155,8 +155,6 @@ ci:
 	$(MAKE) check
 	$(MAKE) check-pins-bad
 	$(MAKE) check-spares-bad
-	$(MAKE) eco-rtl
-	signoff run signoff/saft.toml -D variant=eco --only lock,design,bench --out build/signoff/ci-eco -j $(CI_JOBS)
 	$(MAKE) eco-unit
 	$(MAKE) eco-unit-bad
 
@@ -255,13 +253,15 @@ pin-table:
 		--antenna-lef $(VIEWS)/saft.lef --antenna-run $(PIN_TABLE_RUN)
 
 # Everything from a clean checkout to GDS, the hand-off views, the project's own checks and the
-# whole sign-off run: first the base layers, then the metal-only ECO on them, which is the release
+# whole sign-off run: the base layers and, while eco/ holds a change, the metal-only ECO on them
 .PHONY: signoff signoff-variant eco eco-refuse eco-paths
 signoff:
 	status=0; \
 	$(MAKE) signoff-variant VARIANT=base || status=1; \
-	$(MAKE) eco-rtl || exit 1; \
-	$(MAKE) signoff-variant VARIANT=eco DESIGN_JSON=$(ECO_DIR)/design.json || status=1; \
+	if [ -n "$(wildcard eco/*.patch eco/*.tcl)" ]; then \
+		$(MAKE) eco-rtl || exit 1; \
+		$(MAKE) signoff-variant VARIANT=eco DESIGN_JSON=$(ECO_DIR)/design.json || status=1; \
+	fi; \
 	exit $$status
 
 # The ECO's database, views and GDS from the base's final database
@@ -290,12 +290,12 @@ signoff-variant: views
 	if [ "$(VARIANT)" = eco ]; then \
 		$(MAKE) xcheck-eco || status=1; \
 		$(MAKE) latency-eco || status=1; \
-		$(MAKE) eco-unit || status=1; \
 		$(MAKE) eco-refuse || status=1; \
 	else \
 		$(MAKE) check || status=1; \
 		$(MAKE) xcheck || status=1; \
 		$(MAKE) latency || status=1; \
+		$(MAKE) eco-unit || status=1; \
 	fi; \
 	$(MAKE) check-spares || status=1; \
 	$(MAKE) timing STAGE=6_final || status=1; \
@@ -342,8 +342,7 @@ macro-hold: $(RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=scripts/macro_hold.tcl RUN_LOG_NAME_STEM=macro_hold_$(CORNER) SAFT_CORNER=$(CORNER)
 
 # ECO RTL checks
-# The project's own checks on the patched copy, each in its own folder. eco-unit-bad must see the pixel loop
-# bench fail on the unchanged loop and on a copy whose read enable drops the drain read.
+# The project's own checks on the patched copy, each in its own folder.
 ECO_CHECKS := build/eco-checks
 .PHONY: latency-eco xcheck-eco bank-use-eco eco-unit eco-unit-bad
 latency-eco: $(ECO_DIR)/design.json
@@ -352,7 +351,11 @@ xcheck-eco: $(ECO_DIR)/design.json
 	DESIGN_JSON=$(ECO_DIR)/design.json XCHECK_BUILD=$(ECO_CHECKS)/xcheck scripts/xcheck.sh
 bank-use-eco: $(ECO_DIR)/design.json
 	DESIGN_JSON=$(ECO_DIR)/design.json BANK_BUILD=$(ECO_CHECKS)/bank_use scripts/bank_use.sh workload
-eco-unit: $(ECO_DIR)/design.json
-	DESIGN_JSON=$(ECO_DIR)/design.json ECO_UNIT_BUILD=$(ECO_CHECKS)/unit scripts/eco_unit.sh
-eco-unit-bad: $(ECO_DIR)/design.json
-	DESIGN_JSON=$(ECO_DIR)/design.json scripts/eco_unit_bad.sh
+
+# The first-contribution read (release 1.2's change, in the RTL from release 1.3): the pixel loop's unit
+# bench on the design's loop, and eco-unit-bad, which must see it fail on a loop that reads for every
+# contribution and on one whose read enable drops the drain read
+eco-unit:
+	DESIGN_JSON=$(DESIGN_JSON) ECO_UNIT_BUILD=$(ECO_CHECKS)/unit scripts/eco_unit.sh
+eco-unit-bad:
+	DESIGN_JSON=$(DESIGN_JSON) scripts/eco_unit_bad.sh

@@ -310,5 +310,19 @@ specification* or the reason for none, and the test or run that covers it.
        172.
      - low
      - Wording corrected, ``read_landing`` has an asynchronous reset, and
-       the gate count is 188.
+       the gate count is 186 (after row 26).
      - review of the text
+   * - 26
+     - A third gate in the sequencer held the drain fields and
+       ``last_column``, which load in a flush scan and at the last issue. The
+       mutants check's own simulation of the RTL as Yosys reads it, with
+       random start values (``resets_ring`` with
+       ``+verilator+rand+reset+2``, seed 1), sent a first tag beat with
+       drain fields that were never loaded (column 20 and a dwell report in
+       place of column 4). The testbench on the RTL passed with eight seeds.
+       The cause inside that simulation was not found.
+     - high
+     - The 39 flops stay on the free clock, which gives up about 0.13 mW.
+       The other gates passed the same simulation, in which the check then
+       ran its mutants.
+     - mutants check, its run of every testbench run without a mutant

@@ -545,13 +545,8 @@ through.
      - ``store_column``
      - ``warp_done`` (load, equal)
      - 15
-   * - ``u_sequencer.u_boundary_gate``
-     - ``drain_column``, ``drain_kind``, ``drain_stride``, ``drain_group``,
-       ``last_column``
-     - ``phase`` at ``SCAN``, or ``last_issue`` (load, wider)
-     - 39
 
-That makes 16 new gates, 188 in all with the store's, the warp's and the
+That makes 14 new gates, 186 in all with the store's, the warp's and the
 registers'. A lane has two gates because its front end sits in the middle of
 the block beside the store, while its loop and read data register sit at its
 bank's pin edge, up to a millimetre away, and one tree behind one gate would
@@ -580,7 +575,9 @@ in every cycle (phases, counters, pointers, the drain's read flight and the
 image stream's valid) also stay on the free clock, as do the issue position,
 ``history`` and the slot flags (see Reset below). The issue fields that load
 at every ``advance`` (``issue_address``, ``issue_first``) are 11 flops that
-load in half the cycles, too few to pay for a gate.
+load in half the cycles, too few to pay for a gate. The drain fields and
+``last_column``, which load only at a record boundary, stay on the free clock
+as well (design review table, row 26).
 
 Enable timing. An enable is launched by flops at the registers' clock
 arrival and is captured by the gate's latch at the gate's own clock pin,
@@ -601,7 +598,7 @@ the core reset clears, so every new gate closes while the core is held in
 reset. The latch in the gate is transparent only while the clock is low, so
 an enable that falls with an asynchronous reset in the high phase cannot cut
 the clock pulse short. After a core reset in mid-record, the stale words in a
-lane, an entry or the boundary registers are read by nothing, since their
+lane or an entry are read by nothing, since their
 valid or load flops were cleared. Simulation, however, applies an
 asynchronous reset only at an edge of the reset or of the clock, and the
 core reset can already be low when a two-state simulation starts. A gated
@@ -610,7 +607,7 @@ term of its own gate's enable, which opens the gate while it holds 1 (the
 lanes' valids, ``busy`` and ``read_landing``), or stays on the free clock
 (the issue position, whose 31 selects column 0's offset before the first
 focus, ``history`` and the slot flags). The reset values of the drain's read
-fields and the boundary registers are never read.
+fields are never read.
 
 Scan shift. ``scan_en`` is each new gate's test enable, so shift clocks every
 flop behind it, and the chains are the same as without the gates but for
@@ -632,8 +629,8 @@ its registers' own load conditions holds, and a pipeline gate's valid flops,
 ``busy`` and valid inputs are all 0 when it is closed. Expected savings from
 the breakdown of run 12 (run records, Run 12), with each group's share of the
 local clock tree taken as about 0.95 uW a flop: lanes 3.7 mW (49% open),
-drain 1.4 mW, sequencer 0.3 mW, about 5.4 mW in all against release 1.2's
-44.74 mW.
+drain 1.4 mW, sequencer 0.15 mW, about 5.2 mW in all against release
+1.2's 44.74 mW.
 
 Floorplan
 ---------
@@ -895,7 +892,7 @@ apart. Every path from the middle to a tap has the same length and the same
 buffers (``sg13g2_buf_16``, with at most 450 um of wire between two), which
 makes 35 buffers in all. Each sink of ``clk`` (flops, clock gate inputs and
 SRAM clock pins) is moved to the nearest tap. The tree builder then builds a
-local tree below each tap and behind each of the 172 clock gates (188 from release 1.3), in clusters
+local tree below each tap and behind each of the 172 clock gates (186 from release 1.3), in clusters
 of 8 within 50 um and with up to 200 um between buffers, so that no clock net
 has more than eight loads. From release 1.1 its buffers are ``sg13g2_buf_4``
 at every level and ``sg13g2_buf_2`` at the cluster leaves, without dummy

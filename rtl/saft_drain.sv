@@ -125,7 +125,10 @@ module saft_drain (
   assign push = drain_accept || flight[READ_LATENCY-1];
 
   for (genvar e = 0; e < DEPTH; e++) begin : u_entry
-    logic entry_clock;
+    logic         entry_clock;
+    logic [127:0] data;
+    logic         tag_beat;
+    logic         last;
 
     saft_clock_gate u_gate (
       .clk         (clk),
@@ -135,10 +138,14 @@ module saft_drain (
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_data[e] <= drain_accept ? {64'd0, tag} : lane_data;
-      entry_tag[e] <= drain_accept;
-      entry_last[e] <= flight_last[READ_LATENCY-1];
+      data <= drain_accept ? {64'd0, tag} : lane_data;
+      tag_beat <= drain_accept;
+      last <= flight_last[READ_LATENCY-1];
     end
+
+    assign entry_data[e] = data;
+    assign entry_tag[e] = tag_beat;
+    assign entry_last[e] = last;
   end
 
   // Output register

@@ -2,8 +2,8 @@
 // one column at a time, and then it issues the warped record's 1,024 contributions to the lanes, column offset by
 // column offset. It keeps the slot flags and the last focused column, and raises warp_go so that the next warp writes
 // its first bin just after the focus has read the store for the last time. A flush waits for the records that were
-// complete when it was requested, and an apply waits for a pending flush. The registers that load at a new column,
-// at a warp's end and at a record boundary run on clocks gated by those loads.
+// complete when it was requested, and an apply waits for a pending flush. The registers that load at a new column and
+// at a warp's end run on clocks gated by those loads.
 module saft_sequencer #(
   parameter int LANES = 4
 ) (
@@ -220,12 +220,17 @@ module saft_sequencer #(
       scan_left <= '0;
       prepare_left <= '0;
       store_full <= 1'b0;
+      last_column <= '0;
       history <= 1'b0;
       order_checked <= 1'b0;
       apply_take <= 1'b0;
       flush_done <= 1'b0;
       order_event <= 1'b0;
       drain_request <= 1'b0;
+      drain_column <= '0;
+      drain_kind <= '0;
+      drain_stride <= '0;
+      drain_group <= '0;
     end else begin
       apply_take <= 1'b0;
       flush_done <= 1'b0;
@@ -277,8 +282,13 @@ module saft_sequencer #(
           end else if (!drain_request) begin
             scan_column <= scan_column + 15'd1;
             scan_left <= scan_left - 6'd1;
-            if (flags[scan_column[4:0]])
+            if (flags[scan_column[4:0]]) begin
               drain_request <= 1'b1;
+              drain_column <= scan_column;
+              drain_kind <= scan_reason == SKIP ? 2'd1 : 2'd2;
+              drain_stride <= '0;
+              drain_group <= '0;
+            end
           end
         end
 
@@ -288,11 +298,18 @@ module saft_sequencer #(
             phase <= READY;
         end
 
+        // The post-focus drain is loaded now and requested once the last pixel is written.
         FOCUS: begin
           if (last_issue) begin
             phase <= SETTLE;
-            if (!dwell_enable)
+            drain_column <= dwell_enable ? store_column : store_column - 15'd16;
+            drain_kind <= dwell_enable ? 2'd3 : 2'd0;
+            drain_stride <= dwell_enable ? dwell_stride : 2'd0;
+            drain_group <= dwell_enable ? dwell_group : 5'd0;
+            if (!dwell_enable) begin
+              last_column <= store_column;
               history <= 1'b1;
+            end
           end
         end
 
@@ -305,42 +322,6 @@ module saft_sequencer #(
 
         default: phase <= READY;
       endcase
-    end
-  end
-
-  // Drain fields and last column
-  // A scan's drain is loaded as it is requested, and the post-focus drain at the last issue, to be requested once
-  // the last pixel is written.
-  logic boundary_clock;
-
-  saft_clock_gate u_boundary_gate (
-    .clk         (clk),
-    .enable      (phase == SCAN || last_issue),
-    .test_enable (scan_en),
-    .gated_clock (boundary_clock)
-  );
-
-  always_ff @(posedge boundary_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      last_column <= '0;
-      drain_column <= '0;
-      drain_kind <= '0;
-      drain_stride <= '0;
-      drain_group <= '0;
-    end else if (phase == SCAN) begin
-      if (!scan_end && !drain_request && flags[scan_column[4:0]]) begin
-        drain_column <= scan_column;
-        drain_kind <= scan_reason == SKIP ? 2'd1 : 2'd2;
-        drain_stride <= '0;
-        drain_group <= '0;
-      end
-    end else if (last_issue) begin
-      drain_column <= dwell_enable ? store_column : store_column - 15'd16;
-      drain_kind <= dwell_enable ? 2'd3 : 2'd0;
-      drain_stride <= dwell_enable ? dwell_stride : 2'd0;
-      drain_group <= dwell_enable ? dwell_group : 5'd0;
-      if (!dwell_enable)
-        last_column <= store_column;
     end
   end
 
@@ -357,15 +338,6 @@ module saft_sequencer #(
   end
 
   // Issue
-  logic column_clock;
-
-  saft_clock_gate u_column_gate (
-    .clk         (clk),
-    .enable      (advance && column_change),
-    .test_enable (scan_en),
-    .gated_clock (column_clock)
-  );
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
@@ -382,6 +354,20 @@ module saft_sequencer #(
     end
   end
 
+  logic column_clock;
+
+  saft_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (advance && column_change),
+    .test_enable (scan_en),
+    .gated_clock (column_clock)
+  );
+
+  always_ff @(posedge column_clock) begin
+    issue_range <= ahead_range;
+    issue_weight <= weights[8*next_column +: 8];
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       if (dwell_enable) begin
@@ -392,11 +378,6 @@ module saft_sequencer #(
         issue_first <= !flags[next_slot];
       end
     end
-  end
-
-  always_ff @(posedge column_clock) begin
-    issue_range <= ahead_range;
-    issue_weight <= weights[8*next_column +: 8];
   end
 
   // Idle

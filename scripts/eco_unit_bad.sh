@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Shows that the pixel loop unit bench fails on two wrong read enables: scripts/eco_unit_bad.sh
 #
-# The unchanged loop of rtl/ reads the bank for every contribution, which the bench must refuse as a read
-# for a first contribution. A copy of the ECO's loop (from DESIGN_JSON, default design.json) whose enable
-# drops the drain read must be refused as a missing read. The copies live in build/eco-checks/unit-bad, never
-# in rtl/. Exits 0 only when the bench fails on both with those messages.
+# Two copies of the loop of DESIGN_JSON (default design.json) are made in build/eco-checks/unit-bad, never in
+# rtl/. One reads the bank for every contribution, as release 1.1 did, which the bench must refuse as a read
+# for a first contribution. The other's enable drops the drain read, which must be refused as a missing read.
+# Exits 0 only when the bench fails on both with those messages.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -23,14 +23,15 @@ out=build/eco-checks/unit-bad
 rm -rf "$out"
 mkdir -p "$out/base" "$out/no_drain"
 
-# Unchanged loop
-cp rtl/saft_pixel_loop.sv "$out/base/" || fail "cannot copy rtl/saft_pixel_loop.sv"
-grep -qxF '      accept_read <= pick_valid || drain_read;' "$out/base/saft_pixel_loop.sv" \
-  || fail "rtl/saft_pixel_loop.sv has no read for every contribution"
-
-# ECO loop without the drain read
+# Loop that reads for every contribution
 grep -qxF '      accept_read <= (pick_valid && !pick_first) || drain_read;' "$loop" \
   || fail "$loop has no read enable that leaves out first contributions"
+sed -e 's/^      accept_read <= (pick_valid \&\& !pick_first) || drain_read;$/      accept_read <= pick_valid || drain_read;/' \
+  "$loop" >"$out/base/saft_pixel_loop.sv"
+grep -qxF '      accept_read <= pick_valid || drain_read;' "$out/base/saft_pixel_loop.sv" \
+  || fail "the copy still leaves out first contributions"
+
+# Loop without the drain read
 sed -e 's/^      accept_read <= (pick_valid \&\& !pick_first) || drain_read;$/      accept_read <= pick_valid \&\& !pick_first;/' \
   "$loop" >"$out/no_drain/saft_pixel_loop.sv"
 grep -qxF '      accept_read <= pick_valid && !pick_first;' "$out/no_drain/saft_pixel_loop.sv" \

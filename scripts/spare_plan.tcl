@@ -36,11 +36,12 @@ set pitch 200.0
 set bin_cells 60
 
 # Logic cells
+# Spares of an earlier plan are left out, so that a plan made from a placement that holds spares follows the logic.
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master isBlock] || [regexp {^sg13g2_(fill|decap|antennanp|tie)} $name]} {
+  if {[$master isBlock] || [regexp {^sg13g2_(fill|decap|antennanp|tie)} $name] || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
