@@ -150,6 +150,8 @@ CI_JOBS ?= 8
 ci:
 	signoff run signoff/saft.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(CI_JOBS)
 	$(MAKE) latency
+	$(MAKE) gate-probe
+	$(MAKE) gate-probe-bad
 	$(MAKE) place
 	signoff run signoff/saft.toml --early $(RESULTS)/3_place.odb -j $(CI_JOBS)
 	$(MAKE) check
@@ -203,6 +205,14 @@ xcheck:
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 scan-check:
 	scripts/scan_shift.sh $(SCAN_NETLIST)
+
+# Clock gates in every bench run: open, working and changing cycles of each gate, and a closed gate that
+# would have changed a register or held a valid. gate-probe-bad must see it fail on copies with a narrowed enable.
+.PHONY: gate-probe gate-probe-bad
+gate-probe:
+	scripts/gate_probe.sh
+gate-probe-bad:
+	scripts/gate_probe_bad.sh
 
 # Pixel latency in every bench run, and the late-write copies on which the check must fail
 .PHONY: latency latency-mutant
@@ -295,6 +305,7 @@ signoff-variant: views
 		$(MAKE) check || status=1; \
 		$(MAKE) xcheck || status=1; \
 		$(MAKE) latency || status=1; \
+		$(MAKE) gate-probe || status=1; \
 		$(MAKE) eco-unit || status=1; \
 	fi; \
 	$(MAKE) check-spares || status=1; \

@@ -518,12 +518,12 @@ through.
    * - ``u_lane[k].u_unit.u_front_gate``
      - issue fields, range root, window pick
      - ``issue_valid`` or any ``front_valid`` bit (pipeline)
-     - 196
+     - 200
    * - ``u_lane[k].u_unit.u_loop_gate``
      - pixel loop, bank read data register, ``busy``
      - any ``front_valid`` bit, ``drain_read``, the loop's ``pending`` or
        ``busy`` (pipeline)
-     - 260
+     - 262
    * - ``u_drain.u_entry[e].u_gate``
      - entry ``e``'s data, tag and last flag
      - ``push`` with ``write_pointer`` at ``e`` (load, equal)
@@ -582,7 +582,7 @@ as well (design review table, row 26).
 Enable timing. An enable is launched by flops at the registers' clock
 arrival and is captured by the gate's latch at the gate's own clock pin,
 which sits above the local tree that the gate drives. A lane's loop gate
-drives 260 flops within about 200 um, three levels of tree, and with the
+drives 262 flops within about 200 um, three levels of tree, and with the
 gate's own delay the gate sees its clock up to about 0.6 ns before the flops
 that launch its enable. With 0.3 ns of uncertainty and up to 0.37 ns of the
 gate's setup at slow, about 8.7 ns is left of the 10 ns period for the
@@ -621,12 +621,16 @@ apply or flush request in the next cycle. A new pitch reaches ``span`` and
 reaches ``issue_weight`` at the focus's first column, which loads
 ``u_column_gate``'s registers.
 
-The gate probe (``tests/gating``) wraps every testbench run. For each new
-gate it counts the cycles in which the gate is open and the cycles in which
-its group holds work, and it asserts at every edge that a closed gate would
-have changed none of its registers: a load enable is never low while one of
-its registers' own load conditions holds, and a pipeline gate's valid flops,
-``busy`` and valid inputs are all 0 when it is closed. Expected savings from
+The gate probe (``make gate-probe``, ``tests/gating``) wraps every testbench
+run. For each new gate it counts the cycles in which the gate is open, those
+in which its group holds work and those in which a register behind it
+changes, and it asserts at every edge that a closed gate would have changed
+none of its registers: a load enable is never low while one of its
+registers' own load conditions holds, a register changes only at an open
+edge and under its own load condition, and a pipeline gate's valid flops,
+``busy`` and valid inputs are all 0 when it is closed. Scan shift is not
+exercised by it, since no testbench run raises ``scan_en``; the scan shift
+simulation covers the gates' test enable. Expected savings from
 the breakdown of run 12 (run records, Run 12), with each group's share of the
 local clock tree taken as about 0.95 uW a flop: lanes 3.7 mW (49% open),
 drain 1.4 mW, sequencer 0.15 mW, about 5.2 mW in all against release
