@@ -164,6 +164,28 @@ ci:
 # tree by part, the macros by clock, read and write against their bank use in the workload run, and flops
 # and logic by unit (run records). BREAKDOWN_RUN names the run in the tables.
 SIGNOFF_OUT ?= build/signoff/saft-$(VARIANT)
+
+# Hold cells by step, class, corner and mode on the sign-off's parasitics, and the flow's hold slack
+# at each repair step against the sign-off's
+HOLD_BUFFERS := $(WORK)/hold_buffers$(SUFFIX)
+HOLD_RUN = nice openroad -no_init -threads 2 -exit scripts/hold_buffers.tcl
+.PHONY: hold-buffers
+hold-buffers: $(RESULTS)/6_final.odb
+	mkdir -p $(HOLD_BUFFERS)
+	for corner in slow fast; do \
+	  spef=$(SIGNOFF_OUT)/parasitics/$$(test $$corner = slow && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef; \
+	  common="FLOW_HOME=$(FLOW_HOME) SAFT_RESULTS=$(RESULTS) SAFT_OUT=$(HOLD_BUFFERS) SAFT_CORNER=$$corner"; \
+	  env $$common SAFT_SPEF=$$spef $(HOLD_RUN) > $(HOLD_BUFFERS)/6_final_$$corner.log && \
+	  env $$common SAFT_STAGE=4_1_cts SAFT_VIEWS=flow $(HOLD_RUN) > $(HOLD_BUFFERS)/4_1_cts_$$corner.log && \
+	  env $$common SAFT_STAGE=5_1_grt SAFT_VIEWS=flow $(HOLD_RUN) > $(HOLD_BUFFERS)/5_1_grt_$$corner.log && \
+	  env $$common SAFT_STAGE=5_2_route_pre_eco SAFT_VIEWS=flow SAFT_CHAINS=0 \
+	    SAFT_SPEF=$(RESULTS)/5_2_route_pre_eco.spef $(HOLD_RUN) > $(HOLD_BUFFERS)/pre_eco_$$corner.log && \
+	  env $$common SAFT_LABEL=6_final_flow SAFT_VIEWS="flow func" SAFT_CHAINS=0 \
+	    SAFT_SPEF=$(RESULTS)/6_final.spef $(HOLD_RUN) > $(HOLD_BUFFERS)/6_final_flow_$$corner.log || exit 1; \
+	done
+	python3 scripts/hold_buffers.py --runs $(HOLD_BUFFERS) --signoff $(SIGNOFF_OUT) \
+		--margins 0.15,0.12,0.10,0.08,0.05 > $(HOLD_BUFFERS)/summary.md
+	cat $(HOLD_BUFFERS)/summary.md
 BREAKDOWN_RUN ?= 10
 POWER := $(WORK)/power$(SUFFIX)
 .PHONY: power-breakdown

@@ -67,6 +67,10 @@ set_max_transition $::env(SAFT_DATA_SLEW) [current_design]
 repair_design -slew_margin 0 -cap_margin $::env(CAP_MARGIN)
 set_max_transition 2.5074 [current_design]
 
+# Hold margin
+# On run 11 the flow's fast-corner hold after this repair read at most 0.073 ns above the sign-off's on
+# 99% of the endpoints it buffered. The tail is left to the repairs after global and detailed routing.
+set ::env(HOLD_SLACK_MARGIN) 0.10
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -112,6 +112,11 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $sized strength-1 drivers sized up"
+
+# Hold on the routed wires
+# The repairs before routing hold 0.10 ns over estimated wires. On run 11 this extraction read at most
+# 0.083 ns above the sign-off's fast-corner hold at any endpoint, so 0.10 ns here covers it.
+repair_timing -hold -hold_margin 0.10 -verbose
 detailed_placement
 
 # Wires of every net on a new, resized or moved cell are routed again
