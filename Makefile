@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 # Inputs of each stage
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL) flow/config.mk constraints/func.sdc constraints/saft.sdc
 FLOORPLAN_INPUTS := flow/setup.tcl flow/tracks.tcl flow/route.tcl flow/scan.tcl flow/floorplan.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/pins.tcl flow/global_place.tcl flow/stitch.tcl flow/ties.tcl flow/place.tcl flow/antenna.tcl flow/spares.tcl flow/spares.plan
+PLACE_INPUTS := flow/pins.tcl flow/pins.place flow/global_place.tcl flow/stitch.tcl flow/ties.tcl flow/place.tcl flow/antenna.tcl flow/spares.tcl flow/spares.plan
 CTS_INPUTS := flow/trunk.tcl flow/clock.tcl flow/clock_slew.tcl flow/balance.tcl
 ROUTE_INPUTS := flow/global_route.tcl flow/eco.tcl flow/extract.tcl
 
