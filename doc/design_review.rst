@@ -320,7 +320,10 @@ specification* or the reason for none, and the test or run that covers it.
        ``+verilator+rand+reset+2``, seed 1), sent a first tag beat with
        drain fields that were never loaded (column 20 and a dwell report in
        place of column 4). The testbench on the RTL passed with eight seeds.
-       The cause inside that simulation was not found.
+       The cause inside that simulation was not found. Verilator is known
+       to let flops behind a latch-based clock gate sample values from
+       after the edge in some cases, which would leave ``last_issue`` low
+       at the gated edge. That was not tested.
      - high
      - The 39 flops stay on the free clock, which gives up about 0.13 mW.
        The other gates passed the same simulation, in which the check then

@@ -978,6 +978,41 @@ gives about 0.55 ns there, so each of the 356 switching macro inputs
 (addresses, write data and the enables of each used port) will carry about two
 delay cells, some 700 cells counted within the 32,000.
 
+The flow repairs hold three times: after the clock tree on placement
+estimates, after global routing, and on the routed extraction. Each repair
+aims above zero by a margin that covers how far its own view of hold can lie
+above the sign-off's. ``make hold-buffers`` measures that gap endpoint by
+endpoint at the fast corner, where hold binds. On run 11, which repaired
+with 0.15 ns after the tree and after global routing and not at all once
+routed, it found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Gap, 99% of buffered endpoints
+     - Largest gap
+     - Margin from release 1.3
+   * - after the clock tree
+     - 0.073 ns
+     - 0.172 ns
+     - 0.10 ns
+   * - after global routing
+     - 0.095 ns
+     - 0.142 ns
+     - 0.10 ns
+   * - on the routed extraction
+     - 0.030 ns
+     - 0.083 ns
+     - 0.10 ns (new)
+
+Run 11 held 3,137 delay cells, 2,905 of them from the repair after the tree.
+Only 694 were needed at the fast corner in ``func`` and 165 in ``shift``: 540
+at SRAM inputs, 89 at scan-in pins and 65 at functional D pins. The rest
+(2,440 cells, 0.13 mW and most of their 51,230 um2) only kept the 0.15 ns
+margin, mostly on scan-in pins fed straight from the flop before. The routed
+repair takes the tail that the earlier, lower margins leave.
+
 ``clk`` and ``ring_clk`` are asynchronous, so paths between them are not
 timed as synchronous. Each crossing is a request or acknowledge line into a
 two-flop synchronizer, or a bus held stable while its line is high. The buses
