@@ -369,6 +369,11 @@ eco-paths: $(RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=scripts/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths_$(CORNER) SAFT_CORNER=$(CORNER) \
 		SAFT_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(if $(filter slow,$(CORNER)),slow_1p08V_125C,fast_1p32V_m40C).spef
 
+# Setup and hold at the enable of each clock gate of the lanes, the drain and the sequencer, by corner
+gate-paths: $(RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=scripts/gate_paths.tcl RUN_LOG_NAME_STEM=gate_paths_$(CORNER) SAFT_CORNER=$(CORNER) \
+		SAFT_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(if $(filter slow,$(CORNER)),slow_1p08V_125C,fast_1p32V_m40C).spef
+
 # Hold slack at every SRAM input, by corner
 CORNER ?= slow
 macro-hold: $(RESULTS)/6_final.odb
