@@ -54,6 +54,56 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sram_buffers SRAM outputs buffered"
 
+# Flop clock pins at the end of long leaf wires
+# The tree is built and sized on placement estimates. In run 13 leaf buffers of the drain's entry
+# branches sat up to 740 um from their flops, and the routed wires gave 24 flops up to 169 ps at
+# typical against the sign-off's 150 ps. Wire slew hardly follows the corner: those pins read 0.17 to
+# 0.19 ns at slow on this extraction, and the others at most 0.166 ns. A leaf net, whose loads are all
+# flops, that gives a flop more than 0.16 ns at slow here gets an sg13g2_buf_4 in the middle of its flops.
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clk(buf|delay|split)_} [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_*dfrbp_* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  set worst 0.0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$worst <= 0.16} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+  puts [format "eco: clock net %s reaches %.3f ns at a load, buffered at (%.1f, %.1f)" [$net getName] $worst $x $y]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $x $y] \
+    -buffer_name clkbuf_eco_$clock_buffers -net_name clkbuf_eco_$clock_buffers
+  incr clock_buffers
+}
+puts "eco: $clock_buffers clock leaf nets buffered at their flops"
+
 # Sign-off reads the slow corner with 12% more wire capacitance than this extraction, so the repair
 # keeps the flow's margins below the limits
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
