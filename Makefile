@@ -186,7 +186,7 @@ hold-buffers: $(RESULTS)/6_final.odb
 	python3 scripts/hold_buffers.py --runs $(HOLD_BUFFERS) --signoff $(SIGNOFF_OUT) \
 		--margins 0.15,0.12,0.10,0.08,0.05 > $(HOLD_BUFFERS)/summary.md
 	cat $(HOLD_BUFFERS)/summary.md
-BREAKDOWN_RUN ?= 10
+BREAKDOWN_RUN ?= 13
 POWER := $(WORK)/power$(SUFFIX)
 .PHONY: power-breakdown
 power-breakdown: $(RESULTS)/6_final.odb
@@ -202,8 +202,8 @@ power-breakdown: $(RESULTS)/6_final.odb
 	cat $(POWER)/breakdown.rst
 
 # ECO RTL
-# The base layers keep release 1.1's RTL in rtl/. The ECO's RTL is a copy with the patches of eco/
-# applied in name order, and its design file lists the copy in place of rtl/.
+# rtl/ holds the RTL of the base layers. An ECO's RTL is a copy with the patches of eco/ applied in
+# name order, and its design file lists the copy in place of rtl/.
 ECO_DIR := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 .PHONY: eco-rtl

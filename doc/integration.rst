@@ -752,50 +752,34 @@ Spare cells
 
 From release 1.2 the base layers hold 766 spare cells in 51 clusters, with
 208 tie cells that hold their inputs low (*Crimson-SAFT specification*, Spare
-cells). A later fix can use them with new metal and via masks alone, as
-release 1.2's own change does. The ECO stage of the flow takes the free spare
-of the needed kind that adds the least wire, within 200 um of the pin that it
-drives, and routes only the nets that the change touches. Release 1.2 used
-four ``sg13g2_nor2b_1``, one for each lane's image bank read enable, so 762
-spares are left:
+cells). A later fix can use them with new metal and via masks alone. The ECO
+stage of the flow takes the free spare of the needed kind that adds the least
+wire, within 200 um of the pin that it drives, and routes only the nets that
+the change touches. Release 1.2 made its change that way on four
+``sg13g2_nor2b_1``. Release 1.3 has that change in its RTL and new base
+layers, whose spares were placed by a plan made again from release 1.3's own
+placement, and no change is pending, so all 766 are free:
 
-.. list-table:: Spares left after release 1.2's ECO (run 12)
+.. list-table:: Spares of release 1.3 (run 13)
    :header-rows: 1
 
    * - Kind
-     - Planned
-     - Used
      - Free
-   * - ``sg13g2_nor2b_1``
-     - 62
-     - 4
-     - 58
-   * - ``sg13g2_nand2_1``, ``nor2_1``, ``nand2b_1``, ``a21oi_1``,
-       ``o21ai_1``, ``inv_1``, ``buf_1``
-     - 62 each
-     - 0
+   * - ``sg13g2_nand2_1``, ``nor2_1``, ``nand2b_1``, ``nor2b_1``,
+       ``a21oi_1``, ``o21ai_1``, ``inv_1``, ``buf_1``
      - 62 each
    * - ``sg13g2_inv_4``, ``buf_4``
      - 51 each
-     - 0
-     - 51 each
    * - ``sg13g2_mux2_1``
-     - 84
-     - 0
      - 84
    * - ``sg13g2_dfrbp_1``
      - 84
-     - 0
-     - 84
 
-Every cluster keeps its whole kit except four, which each lost one
-``sg13g2_nor2b_1``: the general kits at (491, 518) um near lane 0's loop,
-(905, 518) um near lane 1's loop and (2,906, 522) um near lane 3's loop, and
-the unit kit of lane 2's pipeline at (2,447, 567) um, which keeps its second
-one. By region, the west of the logic (x below 1,200 um) holds 11 general and
-3 unit clusters, the centre (1,200 to 2,400 um) 17 and 4, and the east 12 and
-4. The plan gives every cluster's point. ``make check-spares``
-on the ECO's database lists the used spares by name and the free ones by kind.
+By region, the west of the logic (x below 1,200 um) holds 11 general and 3
+unit clusters, the centre (1,200 to 2,400 um) 17 and 4, and the east 12 and 4,
+as in release 1.2. The plan (``flow/spares.plan``) gives every cluster's
+point. ``make check-spares`` on the final database lists the free spares by
+kind.
 
 What was not run
 ----------------

@@ -55,11 +55,13 @@ foreach inst [$block getInsts] {
 puts "eco: $sram_buffers SRAM outputs buffered"
 
 # Flop clock pins at the end of long leaf wires
-# The tree is built and sized on placement estimates. In run 13 leaf buffers of the drain's entry
-# branches sat up to 740 um from their flops, and the routed wires gave 24 flops up to 169 ps at
-# typical against the sign-off's 150 ps. Wire slew hardly follows the corner: those pins read 0.17 to
-# 0.19 ns at slow on this extraction, and the others at most 0.166 ns. A leaf net, whose loads are all
-# flops, that gives a flop more than 0.16 ns at slow here gets an sg13g2_buf_4 in the middle of its flops.
+# The tree is built and sized on placement estimates. In run 13b leaf buffers of the drain's entry
+# branches sat 800 to 900 um from flops that lie within 60 um of each other, and the routed wires gave
+# 24 flops up to 169 ps at typical against the sign-off's 150 ps. Wire slew hardly follows the corner:
+# those pins read 0.17 to 0.19 ns at slow on this extraction. A leaf net of flops that gives one of them
+# more than 0.16 ns at slow here, whose flops lie within 100 um and at least 200 um from its buffer,
+# gets an sg13g2_buf_4 in the middle of its flops. A spread leaf is left alone: in run 13c two of lane
+# 0's front-end leaves, with flops over 287 and 1,283 um, came out worse with a buffer in their middle.
 set clock_buffers 0
 foreach inst [$block getInsts] {
   if {![regexp {^clk(buf|delay|split)_} [$inst getName]]} {
@@ -97,6 +99,15 @@ foreach inst [$block getInsts] {
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+  set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  lassign [$output getAvgXY] found driver_x driver_y
+  set reach [expr {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y)}]
+  if {$spread > 100.0 || $reach < 200.0} {
+    puts [format "eco: clock net %s reaches %.3f ns, flops within %.0f um, %.0f um from its buffer, left" \
+      [$net getName] $worst $spread $reach]
+    continue
+  }
   puts [format "eco: clock net %s reaches %.3f ns at a load, buffered at (%.1f, %.1f)" [$net getName] $worst $x $y]
   insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $x $y] \
     -buffer_name clkbuf_eco_$clock_buffers -net_name clkbuf_eco_$clock_buffers

@@ -1,2 +1,2 @@
-# Base layers: release 1.1's RTL
+# Base layers: the RTL of rtl/
 design = "design.json"
