@@ -169,8 +169,20 @@ The fresh clone's ``make signoff`` (README) ran the corrected configuration
 in whole on a byte-identical database: ``SIGNOFF PASS saft-eco: 31 passed``
 with ``--release``, including ``frozen`` (12 of 12) and the record check.
 
-``make drc-extra VARIANT=eco`` (the kit's extra rules, 3 jobs) was started on
-run 12's GDS. After 2 h 5 min seven of its nine decks had ended
-with 0 markers (extra1, extra2, extra3, extra5, wells, front and back), and
-extra0 and extra4, whose deck holds LU.c and LU.c1, were still running, so no
-verdict is recorded. ``make drc-lu`` gave 0 markers on LU.c and LU.c1.
+``make drc-extra VARIANT=eco`` (the kit's extra rules, 3 jobs) was first
+started on run 12's GDS in the session that made it, and seven of its nine
+decks had ended with 0 markers when the session ended with extra0 and extra4
+still running. It was run again in whole on the same GDS (3 jobs, patience
+10) and ran to its end:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 15342 s
+   extra0.log: Number of DRC errors for maximum rule set: 0 ... completed in 11731.91 seconds
+   extra4.log: Rule LU.c1: 0 error(s)
+   extra4.log: Number of DRC errors for maximum rule set: 0 ... completed in 14609.55 seconds
+
+Every deck gave 0 markers (extra0 to extra5, wells, front and back), so
+release 1.2's GDS is clean under the kit's extra rules too. The deck of LU.c
+and LU.c1 took 4 h 3 min and the whole run 4 h 16 min. ``make drc-lu`` had
+given 0 markers on LU.c and LU.c1 as well.
