@@ -634,7 +634,8 @@ simulation covers the gates' test enable. Expected savings from
 the breakdown of run 12 (run records, Run 12), with each group's share of the
 local clock tree taken as about 0.95 uW a flop: lanes 3.7 mW (49% open),
 drain 1.4 mW, sequencer 0.15 mW, about 5.2 mW in all against release
-1.2's 44.74 mW.
+1.2's 44.74 mW. Run 13 measured 5.21 mW, from 44.74 to 39.53 mW, in
+the sign-off's power figure (run records, Run 13).
 
 Floorplan
 ---------
@@ -948,6 +949,15 @@ then arrives at 2.65 ns at slow with a skew of 0.51 ns in the sign-off, against
 2.56 ns and 0.20 ns in release 1.0. ``report_clock_skew`` gives 1.42 ns at slow, because it counts
 the clock pin of a clock gate as a register, so the spread at the registers is
 the figure we follow.
+
+Release 1.3 (run 13) adds 14 gated branches, in the lanes, the drain and the
+sequencer. Its ``clk`` tree holds 35 trunk buffers, 1,795 in the local trees,
+308 added for balance and 8 that split nets, besides 186 clock gates. The
+balance step brings every branch to the deepest gated ones, so the registers'
+clock arrives at 3.14 ns at slow with a skew of 0.799 ns in the sign-off. The
+routed repair adds a buffer to any leaf whose flops lie close together but far
+from their tree buffer, since the routed wire there, not the buffer's size,
+set the clock-pin slew (run records, Run 13).
 
 The SRAM reads set the pace of the memory paths. Their clock-to-data time at
 slow is taken with the 5% derate:

@@ -215,14 +215,63 @@ the sign-off's figure at the typical corner on the workload run.
      - 0.769
      - 44.7
      - 762 free, 4 used
-
+   * - 13a
+     - ``1e115e5``
+     - placement of the gated RTL; 143 of 145 pins moved by the IO placer
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 766
+   * - 13b
+     - ``8bafb70``
+     - GDS, sign-off stopped after macros; clock-pin slew failed (168.7 ps at typ)
+     - +0.977
+     - 0
+     - +0.059
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - 39.5 (instance sum)
+     - 766
+   * - 13c
+     - ``fbc1a7b``
+     - GDS, whole sign-off; clock-pin slew (263.9 ps) and hold at slow (-0.013 ns) failed
+     - +0.976
+     - 0
+     - -0.013
+     - 0
+     - 0 (deck)
+     - 37,682
+     - 0.742
+     - 39.5
+     - 766
+   * - 13
+     - ``63de2c8``
+     - GDS, SIGNOFF PASS (release 1.3)
+     - +0.977
+     - 0
+     - +0.061
+     - 0
+     - 0 (deck)
+     - 37,682
+     - 0.742
+     - 39.5
+     - 766
 Records: `Run 01 <01-first-placement.rst>`_, `Run 02 <02-first-route.rst>`_,
 `Run 03 <03-margins-and-ties.rst>`_, `Run 04 <04-clock-trunk.rst>`_,
 `Run 06 <06-frozen-rtl.rst>`_, `Run 07 <07-sram-outputs.rst>`_,
 `Runs 08a, 08 and 08r <08-framing-and-antennas.rst>`_, `Run 09 <09-release.rst>`_ (release 1.0) and
 `Run 10 <10-power.rst>`_ (release 1.1), `Runs 11a and 11 <11-spares.rst>`_
-(base layers of release 1.2) and `Run 12 <12-eco.rst>`_ (release 1.2).
-Figures of runs 04, 06, 07, 08a, 08r and 09 to 12 are sign-off's, the others
+(base layers of release 1.2), `Run 12 <12-eco.rst>`_ (release 1.2) and
+`Runs 13a to 13 <13-gating.rst>`_ (release 1.3).
+Figures of runs 04, 06, 07, 08a, 08r and 09 to 13 are sign-off's, the others
 the flow's where marked. Spares are the spare cells of the base layers, ties
-aside. ``runs/signoff.csv`` holds the main figures of run 11 (``saft-base``)
-and run 12 (``saft-eco``), written by ``signoff run --record``.
+aside. ``runs/signoff.csv`` holds the main figures of run 13 (``saft-base``),
+written by ``signoff run --record``; those of runs 11 and 12 are in it at
+commit ``45fa6cb``.
