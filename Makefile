@@ -236,6 +236,17 @@ gate-probe:
 gate-probe-bad:
 	scripts/gate_probe_bad.sh
 
+# The runs that start from random values (resets_core, resets_ring), each with the seeds 1 to RESET_SEEDS on the
+# RTL; reset-seeds-patched runs them on a copy of rtl/ with the register block's gate enables patched
+# (tests/reset_seeds). Neither is part of make ci or make signoff: reset-seeds fails on the RTL of release 1.3.
+.PHONY: reset-seeds reset-seeds-patched
+RESET_SEEDS ?= 40
+reset-seeds:
+	RESET_SEEDS=$(RESET_SEEDS) RESET_JOBS=$(CI_JOBS) scripts/reset_seeds.sh
+reset-seeds-patched:
+	RESET_SEEDS=$(RESET_SEEDS) RESET_JOBS=$(CI_JOBS) RESET_BUILD=build/reset_seeds_patched \
+	  RESET_PATCH=tests/reset_seeds/registers_reset_enable.patch scripts/reset_seeds.sh
+
 # Pixel latency in every bench run, and the late-write copies on which the check must fail
 .PHONY: latency latency-mutant
 latency:

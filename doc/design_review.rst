@@ -318,14 +318,42 @@ specification* or the reason for none, and the test or run that covers it.
        mutants check's own simulation of the RTL as Yosys reads it, with
        random start values (``resets_ring`` with
        ``+verilator+rand+reset+2``, seed 1), sent a first tag beat with
-       drain fields that were never loaded (column 20 and a dwell report in
-       place of column 4). The testbench on the RTL passed with eight seeds.
-       The cause inside that simulation was not found. Verilator is known
-       to let flops behind a latch-based clock gate sample values from
-       after the edge in some cases, which would leave ``last_issue`` low
-       at the gated edge. That was not tested.
+       a dwell report for column 20 in place of the drain of column 4. The
+       testbench on the RTL passed with eight seeds. The cause, found later
+       with ``make reset-seeds``, is not the third gate but row 27: the
+       random start had left the working dwell setting on, which the reset
+       never cleared in that simulation, and the drain fields were loaded
+       from it as designed. The third gate only changed the draw of start
+       values. Built outside the flow with the sequencer of that plan and
+       row 27's patch, ``resets_ring`` and ``resets_core`` passed with each
+       of the seeds 1 to 60.
      - high
-     - The 39 flops stay on the free clock, which gives up about 0.13 mW.
-       The other gates passed the same simulation, in which the check then
-       ran its mutants.
-     - mutants check, its run of every testbench run without a mutant
+     - The 39 flops stay on the free clock in release 1.3, which gives up
+       about 0.13 mW. With row 27's fix in the RTL the third gate can
+       return at the next RTL change.
+     - mutants check, its run of every testbench run without a mutant;
+       ``make reset-seeds``
+   * - 27
+     - ``resets_ring`` from random start values
+       (``+verilator+rand+reset+2``) fails on release 1.3's RTL with the
+       seeds 11, 14, 18, 23 and 25 of 1 to 40: the first column's tag beat
+       reports a dwell drain of column 20 in place of column 4, and 42 to 60
+       beats differ. The register block's shadow pitch, dwell and weight
+       registers and its working set load through clock gates that open
+       only at a write or an apply, and have an asynchronous reset. In
+       two-state simulation that reset acts only at a falling edge of the
+       synchronized reset; when the synchronizer's last stage starts at 0
+       there is none, the gates stay closed through the reset, and the
+       registers keep their start values. The sign-off's bench, gatesim and
+       mutants checks run each reset test with their own seeds and passed.
+       The cells' reset is level-sensitive and clears these registers while
+       the reset is held, so the layout is not affected.
+     - medium
+     - A reset term in the four gate enables
+       (tests/reset_seeds/registers_reset_enable.patch): 40 of 40 seeds on
+       both reset runs. Not in release 1.3's RTL, whose layout is signed off
+       without it; open for the next RTL change. Until then a two-state
+       simulation of the block from random start values can fail in the
+       same way (*Crimson-SAFT integration*, Resets).
+     - ``make reset-seeds`` (fails on release 1.3's RTL: 5 of 80 runs),
+       ``make reset-seeds-patched``

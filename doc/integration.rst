@@ -588,6 +588,21 @@ synchronizers, so the chip can time both resets as asynchronous inputs. In
 test mode ``scan_mode`` bypasses the synchronizers and the tester drives every
 flop's reset directly.
 
+In a two-state simulation that starts from random values (Verilator with
+``+verilator+rand+reset+2``), the register block's shadow and working
+registers, which sit behind clock gates that are closed during a reset, are
+cleared only if the synchronized core reset falls during the simulation. When
+its synchronizer starts at 0 they keep their start values, and the block may
+then run with a random pitch, dwell setting or weights until the ring writes
+and applies them. On release 1.3's RTL ``make reset-seeds`` shows this in 5 of
+40 seeds of the ring reset run (*Crimson-SAFT design review*, row 27). The
+cells' reset is level-sensitive, so the silicon is not affected. A chip-level
+simulation that starts from zeros, as the block's other bench runs do, starts
+these registers at their reset values; one that writes every shadow register
+and applies them before it checks images replaces the start values, since an
+apply loads the whole working set from the shadows (the RTL, register block;
+not run as a test).
+
 Routing over the block
 ----------------------
 

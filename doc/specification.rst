@@ -607,7 +607,11 @@ term of its own gate's enable, which opens the gate while it holds 1 (the
 lanes' valids, ``busy`` and ``read_landing``), or stays on the free clock
 (the issue position, whose 31 selects column 0's offset before the first
 focus, ``history`` and the slot flags). The reset values of the drain's read
-fields are never read.
+fields are never read. The register block's gates, older than this plan,
+break the rule: their shadow registers and working set are read at their
+reset values until the ring writes and applies them, and in release 1.3's
+RTL their enables have no reset term (design review, row 27, with the fix
+for the next RTL change).
 
 Scan shift. ``scan_en`` is each new gate's test enable, so shift clocks every
 flop behind it, and the chains are the same as without the gates but for

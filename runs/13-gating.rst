@@ -314,6 +314,44 @@ not measured apart; the logic as a whole rose by 0.03 mW. The hold cells fell fr
 hold cells' power in those needed at SRAM inputs, which stay, and most of the
 count in those that only kept the old margin on scan-in pins.
 
+Hold cells
+----------
+
+``make hold-buffers`` on run 13, on the sign-off's parasitics (excerpt of
+build/flow/hold_buffers/summary.md; its check of the final layout against the
+sign-off agreed on every endpoint at both corners in both modes):
+
+.. code-block:: text
+
+   | step                | master               | cells | power mW |
+   | post_cts_repair     | sg13g2_dlygate4sd3_1 | 1308  | 0.270    |
+   | global_route_repair | sg13g2_dlygate4sd3_1 | 171   | 0.043    |
+   | routed_eco          | sg13g2_dlygate4sd3_1 | 221   | 0.017    |
+   | total               |                      | 1700  | 0.329    |
+
+   | class        | chains | cells | needed chains | needed cells | power mW | of it needed mW |
+   | scan_in      | 1004   | 1027  | 211           | 233          | 0.061    | 0.021           |
+   | sram_input   | 302    | 503   | 281           | 482          | 0.230    | 0.228           |
+   | functional_d | 165    | 166   | 14            | 14           | 0.038    | 0.014           |
+   | output_port  | 2      | 2     | 0             | 0            | 0.000    | 0.000           |
+
+   | corner | mode  | chains needed | cells in them |
+   | slow   | func  | 393           | 614           |
+   | slow   | shift | 141           | 165           |
+   | fast   | func  | 505           | 728           |
+   | fast   | shift | 228           | 254           |
+
+Against run 11 (0.15 ns after the tree and after global routing, no routed
+repair), the cells that no corner or mode needs fell from 2,440 (0.13 mW) to
+969 (0.066 mW), and those needed at SRAM inputs stayed near 500 (540 in run
+11, 482 now). The gap between the flow's hold slack and the sign-off's, over
+the endpoints that each repair buffered, was at most 0.159 ns after the tree
+(99%: 0.119 ns), 0.135 ns after global routing (0.100 ns) and 0.097 ns on the
+routed extraction (0.046 ns), all at fast. The margin of 0.10 ns lies below
+the 99th percentile after the tree and at it after global routing; what the
+earlier repairs leave, the later ones take, and hold is met at sign-off
+(+0.061 ns at fast).
+
 Gate enables
 ------------
 
@@ -348,6 +386,4 @@ inputs at least +0.274 ns at slow and +0.103 ns at fast), ``xcheck``,
 
 Not run on run 13: ``signoff run --release``, a fresh clone's ``make
 signoff`` and ``make drc-extra`` (the kit's extra rules, 4 h 16 min on run
-12's GDS). ``make hold-buffers`` was run on run 11 (the tables of the
-specification, Clocking and timing); on run 13 only the counts by step above
-were taken, from the flow's logs and the final netlist.
+12's GDS).

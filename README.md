@@ -131,7 +131,7 @@ gate probe counts each gate's open cycles instead.
   `make eco-unit-bad` shows the pixel loop's unit bench failing on that
   enable.
 
-Closed: the specification, interface and review table (26 rows), with
+Closed: the specification, interface and review table (27 rows), with
 release 1.3's clock gating plan reviewed and its findings fixed; the
 reference model and the testbench with its framing, pixel latency, gate probe,
 mutant and coverage checks in CI; the RTL with release 1.2's change and the
@@ -153,9 +153,17 @@ Open:
   release 1.2's), so release 1.3 is not yet recorded as a release; the own
   check `make drc-lu` gave 0 markers on LU.c and LU.c1 (24 min).
 - The three mutant survivors above, which no test at the ports can catch.
-- The cause of design review row 26 (stale drain fields in the mutants
-  check's simulation with a third sequencer gate) was not found; those
-  registers stay on the free clock.
+- `make reset-seeds` fails on release 1.3's RTL: the locked testbench's
+  `resets_ring` run fails with 5 of the seeds 1 to 40 (11, 14, 18, 23, 25)
+  from random start values, since the register block's gated shadow and
+  working registers miss their reset in two-state simulation when the
+  synchronized reset starts low (design review row 27). The cells' reset is
+  level-sensitive, so the layout is not affected, and the sign-off's bench,
+  gatesim and mutants checks passed with their own seeds. The fix, a reset
+  term in four gate enables (tests/reset_seeds), passes 40 of 40 seeds
+  (`make reset-seeds-patched`) and waits for the next RTL change. The
+  failure of design review row 26 had the same cause, so the third
+  sequencer gate (about 0.13 mW) can return with it.
 - The clock skew rose from 0.530 to 0.799 ns at slow and the latency from
   2.65 to 3.14 ns: the gated branches of the lanes and the drain are deeper,
   and the balance step brings every other branch to them. Both are within the
@@ -223,6 +231,7 @@ Other targets:
 | `make views` | hand-off views in build/flow/views: GDS, LEF with antenna figures, slow and fast Liberty, netlist, SPEF, SDC of `func` and `shift` |
 | `make signoff` | everything from a clean checkout: the layout to GDS, its views, own checks (`check`, `xcheck`, `latency`, `gate-probe`, `eco-unit`, `check-spares`, `timing`, `scan-check`, `check-views`, `check-pins`, `macro-hold` at both corners) and `signoff run --release`; and, only while eco/ holds a change, the ECO on those layers with its own checks and `signoff run -D variant=eco --release` |
 | `make gate-probe`, `gate-probe-bad` | every bench run with the 14 clock gates of the lanes, drain and sequencer watched: open, working and changing cycles of each, and a failure when a closed gate would have changed a register; and five copies with a narrowed enable, on each of which the probe must fail |
+| `make reset-seeds`, `reset-seeds-patched` | the two bench runs that start from random values (`resets_core`, `resets_ring`) with each of the seeds 1 to 40, on the RTL and on a copy of it with the register block's gate enables patched (tests/reset_seeds); the first fails on release 1.3's RTL (design review row 27), and neither is part of `make ci` or `make signoff` |
 | `make gate-paths CORNER=slow` | setup and hold at each of those gates' enables on the sign-off's parasitics |
 | `make hold-buffers` | hold cells by the step that inserted them, by the class of endpoint that needs them and by corner and mode, and the flow's hold slack after each repair against the sign-off's, on the sign-off's parasitics |
 | `make eco` | the ECO on the final database (`flow/spare_eco.tcl` with the change scripts of eco/), its report and GDS steps and its views in build/flow/views-eco; with no change in eco/ it stops after the base's final database, at `make eco-rtl` |
