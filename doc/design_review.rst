@@ -326,7 +326,9 @@ specification* or the reason for none, and the test or run that covers it.
        from it as designed. The third gate only changed the draw of start
        values. Built outside the flow with the sequencer of that plan and
        row 27's patch, ``resets_ring`` and ``resets_core`` passed with each
-       of the seeds 1 to 60.
+       of the seeds 1 to 60, and the sign-off's design, bench, coverage and
+       mutants checks passed in a clone with both changes (mutants: 28 of
+       30 caught, 20 of 20 in control logic).
      - high
      - The 39 flops stay on the free clock in release 1.3, which gives up
        about 0.13 mW. With row 27's fix in the RTL the third gate can
