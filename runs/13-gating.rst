@@ -384,6 +384,41 @@ inputs at least +0.274 ns at slow and +0.103 ns at fast), ``xcheck``,
 ``latency`` (4 cycles), ``gate-probe`` and ``eco-unit``. ``make drc-lu``:
 0 markers on LU.c and LU.c1 (24.4 min).
 
-Not run on run 13: ``signoff run --release``, a fresh clone's ``make
-signoff`` and ``make drc-extra`` (the kit's extra rules, 4 h 16 min on run
-12's GDS).
+Release runs
+------------
+
+``signoff run signoff/saft.toml --release`` on run 13's database, in the
+project checkout at commit ``d3b0d83`` (4 jobs, 35 min 41 s):
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS saft-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make signoff CI_JOBS=4`` in a fresh clone of ``d3b0d83`` with an empty
+build folder and an empty HOME (run 13f) rebuilt the layout from committed
+files in 147 min 59 s, beside the extra DRC run below. Its final netlist,
+DEF and SDC are byte for byte those of run 13, and its GDS equals run 13's
+record by record but for the dates in 439 library and structure headers
+(``scripts/gds_compare.py``, which fails on run 12's GDS and on a copy of
+run 13's with one coordinate bit changed). Every own check passed
+(``check``, ``xcheck``, ``latency``, ``gate-probe``, ``eco-unit``,
+``check-spares``, ``timing`` with the pixel loop at +1.731 ns, ``scan-check``
+with 8 chains of 6,214 flops, ``check-views``, ``check-pins``, ``macro-hold``
+at both corners), and its sign-off ended in the same verdict with the same
+figures:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=39.534 period_ns=10 setup_slack_ns=0.97665 hold_slack_ns=0.061356 ...
+   SIGNOFF PASS saft-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make drc-extra`` (the kit's extra rules, 4 h 16 min on run 12's GDS) was
+started on run 13's GDS at the same time.

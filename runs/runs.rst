@@ -263,13 +263,25 @@ the sign-off's figure at the typical corner on the workload run.
      - 0.742
      - 39.5
      - 766
+   * - 13f
+     - ``d3b0d83``
+     - fresh clone, ``make signoff`` to GDS; netlist, DEF and SDC identical to run 13, GDS but for header dates; SIGNOFF PASS with ``--release``
+     - +0.977
+     - 0
+     - +0.061
+     - 0
+     - 0 (deck)
+     - 37,682
+     - 0.742
+     - 39.5
+     - 766
 Records: `Run 01 <01-first-placement.rst>`_, `Run 02 <02-first-route.rst>`_,
 `Run 03 <03-margins-and-ties.rst>`_, `Run 04 <04-clock-trunk.rst>`_,
 `Run 06 <06-frozen-rtl.rst>`_, `Run 07 <07-sram-outputs.rst>`_,
 `Runs 08a, 08 and 08r <08-framing-and-antennas.rst>`_, `Run 09 <09-release.rst>`_ (release 1.0) and
 `Run 10 <10-power.rst>`_ (release 1.1), `Runs 11a and 11 <11-spares.rst>`_
 (base layers of release 1.2), `Run 12 <12-eco.rst>`_ (release 1.2) and
-`Runs 13a to 13 <13-gating.rst>`_ (release 1.3).
+`Runs 13a to 13f <13-gating.rst>`_ (release 1.3).
 Figures of runs 04, 06, 07, 08a, 08r and 09 to 13 are sign-off's, the others
 the flow's where marked. Spares are the spare cells of the base layers, ties
 aside. ``runs/signoff.csv`` holds the main figures of run 13 (``saft-base``),

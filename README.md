@@ -45,9 +45,18 @@ Sign-off in the project checkout, with the locked limits and testbench:
 faults, record`. Every own check of `make signoff` passed on run 13 as well
 (`check`, `check-spares`, `timing`, `scan-check`, `check-views`,
 `check-views-bad`, `check-pins`, `macro-hold` at both corners, `xcheck`,
-`latency`, `gate-probe`, `eco-unit`). `signoff run --release` and a `make
-signoff` from a fresh clone at the release commit have not been run on
-release 1.3 yet, and neither has `make drc-extra` on its GDS (see Open).
+`latency`, `gate-probe`, `eco-unit`). `signoff run signoff/saft.toml
+--release` on run 13 gave `SIGNOFF PASS saft-base: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`, with the record check (18 of
+18) against runs/signoff.csv. `make signoff` in a fresh clone of the release
+commit `d3b0d83`, with an empty build folder and an empty HOME, rebuilt the
+layout from committed files in 148 min (run 13f): its netlist, DEF and SDC
+are byte for byte run 13's, its GDS equals run 13's but for header dates,
+every own check passed, and its `--release` sign-off gave the same verdict
+and figures (power 39.534 mW, setup +0.977 ns, hold +0.061 ns). Later
+commits change documents and add `make reset-seeds` and
+`scripts/gds_compare.py`, not what `make signoff` builds. `make drc-extra`
+on release 1.3's GDS has not finished (see Open).
 
 Release 1.2 stays buildable: `make signoff` in a clone of commit `45fa6cb`
 rebuilds its base layers (run 11) and its ECO (run 12) from committed files,
@@ -145,10 +154,6 @@ PASS); the kit's extra DRC rules on release 1.2's GDS.
 
 Open:
 
-- `signoff run --release` and `make signoff` from a fresh clone at the
-  release commit have not been run on release 1.3. Each needs the record
-  check against runs/signoff.csv, which run 13's `--record` wrote, and the
-  fresh clone about 2.5 h.
 - `make drc-extra` has not been run on release 1.3's GDS (4 h 16 min on
   release 1.2's), so release 1.3 is not yet recorded as a release; the own
   check `make drc-lu` gave 0 markers on LU.c and LU.c1 (24 min).
@@ -219,9 +224,10 @@ run --early` on the placed database, `make check`, which holds the placed
 design and the flow settings to the floorplan and scan targets, its pins to
 release 1.0's pin table and its spares to the plan, `make check-pins-bad`,
 `make check-spares-bad`, and the pixel loop's unit bench on the first-read
-enable (`make eco-unit`, `eco-unit-bad`). In a clean clone of `fbc1a7b` with
-`CI=true`, an empty HOME and 4 jobs, beside a flow run and a sign-off run,
-`bash .ci/run` passed in 22 min 40 s.
+enable (`make eco-unit`, `eco-unit-bad`). In a clean clone of `696d6d0` with
+`CI=true`, an empty HOME and 4 jobs, beside a fresh clone's `make signoff`
+and the extra DRC run, `bash .ci/run` passed in 22 min 15 s, its lock check
+included.
 
 Other targets:
 
