@@ -353,7 +353,10 @@ specification* or the reason for none, and the test or run that covers it.
      - medium
      - A reset term in the four gate enables
        (tests/reset_seeds/registers_reset_enable.patch): 40 of 40 seeds on
-       both reset runs. Not in release 1.3's RTL, whose layout is signed off
+       both reset runs. In a clone with the patch alone, the sign-off's
+       design, bench, coverage and mutants checks (the same three
+       survivors), ``make gate-probe`` and ``make xcheck`` passed; no layout
+       was built from it. Not in release 1.3's RTL, whose layout is signed off
        without it; open for the next RTL change. Until then a two-state
        simulation of the block from random start values can fail in the
        same way (*Crimson-SAFT integration*, Resets).
