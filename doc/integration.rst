@@ -816,9 +816,8 @@ The following were not run, or did not finish, on the layout of run 13
 * hold at the block's outputs from the models, which have no minimum delays.
 
 The kit's extra DRC rules, which the sign-off configuration leaves out at this
-size, gave no marker on run 09's GDS (release 1.0) and on run 12's GDS
-(release 1.2) with ``make drc-extra``. They have not been run on run 13's
-GDS; the README says when they are.
+size, gave no marker on run 09's GDS (release 1.0), on run 12's GDS (release
+1.2) and on run 13's GDS (release 1.3) with ``make drc-extra``.
 
 ``make check-views`` and ``make check-views-bad`` were run on the views of
 run 13. The views' netlist, SPEF and SDC were not timed again outside the

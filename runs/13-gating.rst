@@ -420,5 +420,16 @@ figures:
    figures: ... power_mw=39.534 period_ns=10 setup_slack_ns=0.97665 hold_slack_ns=0.061356 ...
    SIGNOFF PASS saft-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``make drc-extra`` (the kit's extra rules, 4 h 16 min on run 12's GDS) was
-started on run 13's GDS at the same time.
+``make drc-extra`` (the kit's extra rules) ran on run 13's GDS at the same
+time, with 3 jobs and a patience of 10, and every deck gave 0 markers (9
+report databases, none with an item):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 16254 s
+           note: density was not checked
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 15579.78 seconds
+
+The LU.c and LU.c1 deck took 4 h 20 min of the whole run's 4 h 31 min (run
+12's GDS: 4 h 3 min and 4 h 16 min).

@@ -55,8 +55,10 @@ are byte for byte run 13's, its GDS equals run 13's but for header dates,
 every own check passed, and its `--release` sign-off gave the same verdict
 and figures (power 39.534 mW, setup +0.977 ns, hold +0.061 ns). Later
 commits change documents and add `make reset-seeds` and
-`scripts/gds_compare.py`, not what `make signoff` builds. `make drc-extra`
-on release 1.3's GDS has not finished (see Open).
+`scripts/gds_compare.py`, not what `make signoff` builds. The kit's extra
+DRC rules (`make drc-extra`) ran to their end on release 1.3's GDS: 0 markers
+in every deck, the LU.c and LU.c1 deck in 4 h 20 min and the whole run in
+4 h 31 min (runs/13-gating.rst).
 
 Release 1.2 stays buildable: `make signoff` in a clone of commit `45fa6cb`
 rebuilds its base layers (run 11) and its ECO (run 12) from committed files,
@@ -109,7 +111,7 @@ from 3,137 to 1,700, with hold met in both modes at both corners.
 | slew, load, fanout | Liberty limits | 0 pins over | electrical, run 13 |
 | antennas | no net over the kit's ratios; inputs protected for chip wiring | 0 nets over; a diode on each of the 51 inputs | antenna, run 13 |
 | static IR drop | at most 2% per rail | 0.061% | ir, run 13 |
-| DRC and LVS | no marker, clean | 0 markers, LVS clean; the kit's extra rules not run on release 1.3 (see Open), LU.c and LU.c1 by `make drc-lu`: 0 markers | drc, lvs, `make drc-lu`, run 13 |
+| DRC and LVS | no marker, clean | 0 markers, LVS clean; the kit's extra rules: 0 markers in every deck; LU.c and LU.c1 also by `make drc-lu`: 0 markers | drc, lvs, `make drc-extra`, `make drc-lu`, run 13 |
 | outline and pins | release 1.0's, to the database unit | die 3,534.045 x 1,034.725 um, 145 of 145 pins | `make check`, `check-pins`, run 13 |
 | spares | as planned, kept by every step | 51 of 51 clusters, 766 free | `make check-spares`, run 13 |
 | scan | 8 chains, chain 7 on `ring_clk` | 8 chains of 6,214 flops shift cleanly; 84 spare flops off the chains | `make scan-check`, `make check`, run 13 |
@@ -141,7 +143,8 @@ gate probe counts each gate's open cycles instead.
   enable.
 
 Closed: the specification, interface and review table (27 rows), with
-release 1.3's clock gating plan reviewed and its findings fixed; the
+release 1.3's clock gating plan reviewed and its findings fixed (row 27's
+fix waits for the next RTL change, see Open); the
 reference model and the testbench with its framing, pixel latency, gate probe,
 mutant and coverage checks in CI; the RTL with release 1.2's change and the
 clock gates (commit `1e115e5`); the flow from synthesis to GDS on release
@@ -150,13 +153,12 @@ made again and its stage, and hold margins set from the measured gap between
 the flow and the sign-off; the power goal of 42.0 mW; the pin and spare
 checks; the hand-off views and the integration notes; the four-state and scan
 shift simulations; the sign-off of release 1.3's layout (run 13, SIGNOFF
-PASS); the kit's extra DRC rules on release 1.2's GDS.
+PASS, also with `--release`), its rebuild from a fresh clone of `d3b0d83`
+(run 13f) and the kit's extra DRC rules on its GDS; the hold-cell breakdown
+on runs 11 and 13; the kit's extra DRC rules on release 1.2's GDS.
 
 Open:
 
-- `make drc-extra` has not been run on release 1.3's GDS (4 h 16 min on
-  release 1.2's), so release 1.3 is not yet recorded as a release; the own
-  check `make drc-lu` gave 0 markers on LU.c and LU.c1 (24 min).
 - The three mutant survivors above, which no test at the ports can catch.
 - `make reset-seeds` fails on release 1.3's RTL: the locked testbench's
   `resets_ring` run fails with 5 of the seeds 1 to 40 (11, 14, 18, 23, 25)
