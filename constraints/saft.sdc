@@ -95,8 +95,9 @@ set_output_delay {*}$ring_outside -max $test_budget $ring_test_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_test_outputs
 
 # Asynchronous resets
-# Both resets are asserted without a clock and released through synchronizers, so only their
-# delay to the first flops is bounded, at one core period.
+# Both resets are asserted without a clock and released through synchronizers, and rst_n also
+# enters ring_clk as data through a two-flop synchronizer, so only their delay to the first
+# flops is bounded, at one core period.
 set_max_delay -ignore_clock_latency 10.0 -from [get_ports {rst_n ring_rst_n}]
 # Assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -66,6 +66,16 @@ module saft #(
     .rst_n     (core_rst_ring_n)
   );
 
+  // The core reset in step with ring_clk, asserted and released through two flops
+  logic core_run_ring;
+
+  saft_sync u_core_state_ring (
+    .clk   (ring_clk),
+    .rst_n (ring_side_rst_n),
+    .d     (rst_n),
+    .q     (core_run_ring)
+  );
+
   // Record capture
   logic        record_ready;
   logic        record_slot;
@@ -308,6 +318,7 @@ module saft #(
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_side_rst_n),
     .core_reset       (~core_rst_ring_n),
+    .core_stopped     (~core_run_ring),
     .ring_in_valid    (ring_in_valid),
     .ring_in_first    (ring_in_first),
     .ring_in_data     (ring_in_data),

@@ -5,11 +5,19 @@
 // its two data words replaced. An accepted write, or a read started after a busy answer,
 // goes to the core through one request/acknowledge handshake once the packet's second
 // data word has passed, so a packet cut short by a new first word is never carried out.
+//
+// The core reset reaches the node twice. As asserted (core_reset, from the core reset's
+// synchronizer in ring_clk) it sets only the status of a request header, so that a header
+// taken at any edge at which rst_n is low is answered status 3. What the node then does with
+// the packet follows the status that the header carried out, so an answer whose header has
+// left with status 1 completes as that header says. Everything else that the core reset
+// clears follows core_stopped, the core reset through a two-flop synchronizer.
 
 module saft_ring (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        core_reset,
+  input  logic        core_stopped,
 
   input  logic        ring_in_valid,
   input  logic        ring_in_first,
@@ -41,6 +49,9 @@ module saft_ring (
   } action_t;
 
   action_t     action;
+  action_t     action_live;
+  logic        header_out;
+  logic        refused;
   action_t     header_action;
   logic        data_high;
   logic        acknowledge_seen;
@@ -87,10 +98,12 @@ module saft_ring (
   assign idle = !request && !request_waiting;
   assign buffer_hit = buffer_valid && (buffer_address == header_address);
 
+  // The action does not look at the core reset: a header that leaves with status 3 cancels it
+  // in the next cycle (refused).
   always_comb begin
     header_status = STATUS_BUSY;
     header_action = ACTION_NONE;
-    if (core_reset || !mapped) begin
+    if (!mapped) begin
       header_status = STATUS_ERROR;
     end else if (header_write) begin
       if (idle) begin
@@ -103,22 +116,31 @@ module saft_ring (
     end else if (idle) begin
       header_action = ACTION_READ;
     end
+    if (core_reset)
+      header_status = STATUS_ERROR;
   end
 
   // Packet progress
-  assign data_valid = ring_in_valid && !ring_in_first && (action != ACTION_NONE);
+  // In the cycle after a request header, ring_out_data holds that header as it left.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n)
+      header_out <= 1'b0;
+    else
+      header_out <= header_ours;
+  end
+
+  assign refused = header_out && (ring_out_data[11:10] == STATUS_ERROR);
+  assign action_live = refused ? ACTION_NONE : action;
+  assign data_valid = ring_in_valid && !ring_in_first && (action_live != ACTION_NONE);
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       action <= ACTION_NONE;
       data_high <= 1'b0;
-    end else if (core_reset) begin
-      action <= ACTION_NONE;
-      data_high <= 1'b0;
     end else if (header_ours) begin
       action <= header_action;
       data_high <= 1'b0;
-    end else if (header_valid) begin
+    end else if (header_valid || refused) begin
       action <= ACTION_NONE;
       data_high <= 1'b0;
     end else if (data_valid) begin
@@ -140,7 +162,7 @@ module saft_ring (
       ring_out_first <= ring_in_first;
       if (header_ours) begin
         ring_out_data <= {ring_in_data[15:12], header_status, ring_in_data[9:0]};
-      end else if (data_valid && (action == ACTION_ANSWER)) begin
+      end else if (data_valid && (action_live == ACTION_ANSWER)) begin
         ring_out_data <= data_high ? buffer_data[31:16] : buffer_data[15:0];
       end else begin
         ring_out_data <= ring_in_data;
@@ -150,8 +172,8 @@ module saft_ring (
 
   // Handshake to the core
   assign header_access = (header_action == ACTION_WRITE) || (header_action == ACTION_READ);
-  assign access = (action == ACTION_WRITE) || (action == ACTION_READ);
-  assign request_start = data_valid && data_high && access && !core_reset;
+  assign access = (action_live == ACTION_WRITE) || (action_live == ACTION_READ);
+  assign request_start = data_valid && data_high && access && !core_stopped;
   assign request_taken = request && acknowledge_seen;
 
   // An access that finds acknowledge still high from the last one, or from before a ring
@@ -160,7 +182,7 @@ module saft_ring (
     if (!ring_rst_n) begin
       request <= 1'b0;
       request_waiting <= 1'b0;
-    end else if (core_reset) begin
+    end else if (core_stopped) begin
       request <= 1'b0;
       request_waiting <= 1'b0;
     end else if ((request_start || request_waiting) && !acknowledge_seen) begin
@@ -180,10 +202,10 @@ module saft_ring (
       request_write <= header_write;
       request_address <= header_address;
     end
-    if (data_valid && (action == ACTION_WRITE) && !data_high) begin
+    if (data_valid && (action_live == ACTION_WRITE) && !data_high) begin
       request_data[15:0] <= ring_in_data;
     end
-    if (data_valid && (action == ACTION_WRITE) && data_high) begin
+    if (data_valid && (action_live == ACTION_WRITE) && data_high) begin
       request_data[31:16] <= ring_in_data;
     end
   end
@@ -192,13 +214,13 @@ module saft_ring (
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       buffer_valid <= 1'b0;
-    end else if (core_reset) begin
+    end else if (core_stopped) begin
       buffer_valid <= 1'b0;
     end else if (request_taken && !request_write) begin
       buffer_valid <= 1'b1;
-    end else if (request_start && (action == ACTION_READ)) begin
+    end else if (request_start && (action_live == ACTION_READ)) begin
       buffer_valid <= 1'b0;
-    end else if (data_valid && data_high && (action == ACTION_ANSWER)) begin
+    end else if (data_valid && data_high && (action_live == ACTION_ANSWER)) begin
       buffer_valid <= 1'b0;
     end
   end

@@ -170,7 +170,8 @@ module saft_sequencer #(
 
   assign dwell_change = shadow_dwell_enable != dwell_enable;
   assign drain_free = !drain_request && !drain_reading;
-  // Once the skip drains of a record have begun, its boundary is past, and later requests wait for the next one.
+  // Once the skip drains or the order flush of a record have begun, its boundary is past, and later requests wait for
+  // the next one (order_checked).
   assign apply_due = apply_pending && !flush_pending;
   assign requests = !order_checked && (flush_due || apply_due);
   assign start_focus = phase == READY && !requests && store_full && in_order && drain_free;
@@ -272,9 +273,10 @@ module saft_sequencer #(
           if (scan_end) begin
             phase <= PREPARE;
             prepare_left <= SETTLE_CYCLES;
-            if (scan_reason == SKIP) begin
+            // The drains that a column compare calls for, skip or order flush, end the record's boundary.
+            if (scan_reason == SKIP || scan_reason == FLUSH_ORDER)
               order_checked <= 1'b1;
-            end else begin
+            if (scan_reason != SKIP) begin
               history <= 1'b0;
               flush_done <= scan_reason == FLUSH_COMMAND;
               apply_take <= scan_reason == FLUSH_DWELL;
