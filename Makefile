@@ -149,6 +149,8 @@ timing: $(RESULTS)/$(STAGE).odb
 CI_JOBS ?= 8
 ci:
 	signoff run signoff/saft.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(CI_JOBS)
+	$(MAKE) bench-runs
+	$(MAKE) bench-runs-bad
 	$(MAKE) latency
 	$(MAKE) gate-probe
 	$(MAKE) gate-probe-bad
@@ -247,6 +249,18 @@ reset-seeds-patched:
 	RESET_SEEDS=$(RESET_SEEDS) RESET_JOBS=$(CI_JOBS) RESET_BUILD=build/reset_seeds_patched \
 	  RESET_PATCH=tests/reset_seeds/registers_reset_enable.patch scripts/reset_seeds.sh
 
+# The testbench runs beyond the twelve of design.json (the [[extra_bench]] runs of the sign-off configuration,
+# which its bench check does not run), on the RTL; bench-runs-bad runs each on a copy of rtl/ with the fault that
+# it was written for (tests/bench_runs), where it must fail.
+.PHONY: bench-runs bench-runs-bad
+bench-runs:
+	BENCH_JOBS=$(CI_JOBS) scripts/bench_runs.sh
+bench-runs-bad:
+	BENCH_JOBS=$(CI_JOBS) BENCH_EXPECT=fail BENCH_RUNS=flush_apply BENCH_BUILD=build/bench_runs_bad/flush_apply \
+	  BENCH_PATCH=tests/bench_runs/order_flush_apply.patch scripts/bench_runs.sh
+	BENCH_JOBS=$(CI_JOBS) BENCH_EXPECT=fail BENCH_RUNS=ring_answer BENCH_BUILD=build/bench_runs_bad/ring_answer \
+	  BENCH_PATCH=tests/bench_runs/ring_answer_cut.patch scripts/bench_runs.sh
+
 # Pixel latency in every bench run, and the late-write copies on which the check must fail
 .PHONY: latency latency-mutant
 latency:
@@ -337,6 +351,7 @@ signoff-variant: views
 	else \
 		$(MAKE) check || status=1; \
 		$(MAKE) xcheck || status=1; \
+		$(MAKE) bench-runs || status=1; \
 		$(MAKE) latency || status=1; \
 		$(MAKE) gate-probe || status=1; \
 		$(MAKE) eco-unit || status=1; \

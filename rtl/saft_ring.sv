@@ -130,7 +130,12 @@ module saft_ring (
   end
 
   assign refused = header_out && (ring_out_data[11:10] == STATUS_ERROR);
-  assign action_live = refused ? ACTION_NONE : action;
+  always_comb begin
+    action_live = action;
+    if (refused)
+      action_live = ACTION_NONE;
+  end
+
   assign data_valid = ring_in_valid && !ring_in_first && (action_live != ACTION_NONE);
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin

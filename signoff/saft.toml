@@ -38,6 +38,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Runs beyond the twelve of design.json, with the same testbench: an apply during an order flush, and a
+# core reset inside a read answered from the ring node's buffer
+[[extra_bench]]
+top = "saft_tb"
+files = ["tb/saft_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=flush_apply", "+test=ring_answer"]
+
 # Scan flops and chains are added in the layout flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -50,7 +58,7 @@ reason = "flops are swapped for muxed scan flops after synthesis and stitched in
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-flop reset synchronizers in each clock that they reach"
+reason = "both resets are asserted asynchronously and released through two-flop reset synchronizers in each clock that they reach; rst_n also enters ring_clk as data through the two-flop synchronizer u_core_state_ring, from which the ring node clears its request and read buffer, and the ring_clk reset synchronizer's asynchronously asserted output reaches only the status bits of a request header, whose value as it leaves decides what the node does with the rest of the packet"
 
 [[crossing]]
 scheme = "other"
