@@ -330,15 +330,15 @@ specification* or the reason for none, and the test or run that covers it.
        mutants checks passed in a clone with both changes (mutants: 28 of
        30 caught, 20 of 20 in control logic).
      - high
-     - The 39 flops stay on the free clock in release 1.3, which gives up
-       about 0.13 mW. With row 27's fix in the RTL the third gate can
-       return at the next RTL change.
+     - The 39 flops stay on the free clock (releases 1.3 and 1.4), which
+       gives up about 0.13 mW. With row 27's fix in the RTL the third gate
+       can return.
      - mutants check, its run of every testbench run without a mutant;
        ``make reset-seeds``
    * - 27
      - ``resets_ring`` from random start values
-       (``+verilator+rand+reset+2``) fails on release 1.3's RTL with the
-       seeds 11, 14, 18, 23 and 25 of 1 to 40: the first column's tag beat
+       (``+verilator+rand+reset+2``) fails on the RTL with the seeds 11, 14,
+       18, 23 and 25 of 1 to 40: the first column's tag beat
        reports a dwell drain of column 20 in place of column 4, and 42 to 60
        beats differ. The register block's shadow pitch, dwell and weight
        registers and its working set load through clock gates that open
@@ -356,9 +356,44 @@ specification* or the reason for none, and the test or run that covers it.
        both reset runs. In a clone with the patch alone, the sign-off's
        design, bench, coverage and mutants checks (the same three
        survivors), ``make gate-probe`` and ``make xcheck`` passed; no layout
-       was built from it. Not in release 1.3's RTL, whose layout is signed off
-       without it; open for the next RTL change. Until then a two-state
-       simulation of the block from random start values can fail in the
-       same way (*Crimson-SAFT integration*, Resets).
-     - ``make reset-seeds`` (fails on release 1.3's RTL: 5 of 80 runs),
+       was built from it. Not in the RTL of releases 1.3 and 1.4, whose
+       layouts are signed off without it; open. Until it is applied a
+       two-state simulation of the block from random start values can fail
+       in the same way (*Crimson-SAFT integration*, Resets).
+     - ``make reset-seeds`` (fails on the RTL: 5 of 80 runs),
        ``make reset-seeds-patched``
+   * - 28
+     - An apply written during the order flush of a repeat or a step back
+       (``d = 0`` or ``d >= 16384``) was taken before the focus of the
+       record whose compare called for that flush: the scan of an order
+       flush left the sequencer's ``order_checked`` low, as only a skip's
+       drains set it. That record was focused with the new pitch and
+       weights, or came out as a dwell report when the apply switched dwell
+       on, although its compare had been made as a normal record.
+     - high
+     - The scan of an order flush sets ``order_checked`` as a skip's drains
+       do, so a request that arrives once the compare's drains have begun
+       waits for the next record (*Crimson-SAFT specification*, Record
+       boundary).
+     - ``flush_apply`` (``make bench-runs``), which fails on the sequencer
+       without the fix (``make bench-runs-bad``)
+   * - 29
+     - ``rst_n`` falling between the header of a read answered from the
+       read buffer and its first data word cleared the ring node's action,
+       so the data words passed unchanged after a header with status 1 and
+       the host took them as the value. The core reset, asserted
+       asynchronously, was a data input of the action, the request, the
+       read buffer's valid flag and the header status, so an assertion
+       near a ``ring_clk`` edge could leave them disagreeing.
+     - high
+     - The action follows the status that the header carried out, so an
+       answer whose header left with status 1 completes. Request, pending
+       access and read buffer are cleared from a two-flop synchronizer of
+       ``rst_n`` in ``ring_clk``. Only the header's status bits take the
+       core reset as asserted, since the interface answers status 3 at
+       every ``ring_clk`` edge at which ``rst_n`` is low, which the locked
+       testbench checks in ``resets_sweep`` and ``resets_core``: no form
+       that is synchronous to ``ring_clk`` can answer the first two edges.
+     - ``ring_answer`` (``make bench-runs``), which fails on the node
+       without the fix (``make bench-runs-bad``); ``resets_sweep``,
+       ``resets_core``

@@ -579,7 +579,8 @@ every clock domain that it reaches. Their assertion, release and minimum
 lengths, and what a reset of one domain alone does at the ports, are given in
 *Crimson-SAFT interface*, section Resets. In short, during a core reset
 ``rec_ready`` and ``img_valid`` stay low and the ring node answers accesses to
-the core with an error, and during a ring reset ``ring_out_valid`` and
+the core with an error (a read whose header has already left with status 1
+still gets its two data words), and during a ring reset ``ring_out_valid`` and
 ``ring_out_first`` stay low while the core runs on.
 
 The models hold setup arcs from ``rst_n`` to both clocks and from
@@ -594,8 +595,8 @@ registers, which sit behind clock gates that are closed during a reset, are
 cleared only if the synchronized core reset falls during the simulation. When
 its synchronizer starts at 0 they keep their start values, and the block may
 then run with a random pitch, dwell setting or weights until the ring writes
-and applies them. On release 1.3's RTL ``make reset-seeds`` shows this in 5 of
-40 seeds of the ring reset run (*Crimson-SAFT design review*, row 27). The
+and applies them. On the RTL of releases 1.3 and 1.4 ``make reset-seeds`` shows
+this in 5 of 40 seeds of the ring reset run (*Crimson-SAFT design review*, row 27). The
 cells' reset is level-sensitive, so the silicon is not affected. A chip-level
 simulation that starts from zeros, as the block's other bench runs do, starts
 these registers at their reset values; one that writes every shadow register

@@ -83,7 +83,8 @@ synchronous to ``ring_clk``, and the two resets.
      - in
      - 1
      - Ring word is the first word (header) of a packet. It must be driven
-       to 0 or 1 in every cycle, since the node passes it on unchanged.
+       to 0 or 1 in every cycle, since the node passes it on unchanged. The
+       flag marks a header only together with ``ring_in_valid``.
    * - ``ring_in_data``
      - in
      - 16
@@ -391,9 +392,13 @@ leaves every other word as it is. It answers as follows:
 
 The node is idle when no access to the core is in flight. The host repeats a
 request that was answered busy. A packet that a new first word cuts short is
-not carried out, although its header may already have left with status 1 or
-2. A read answered from the buffer empties the buffer only once its second
-data word has passed, so a cut-short answer leaves the buffer full. After ``ring_rst_n`` is released the node passes words but decodes nothing
+not carried out, although its header may already have left with status 1
+or 2. A read answered from the buffer empties the buffer only once its second
+data word has passed, so a cut-short answer leaves the buffer full. Starting a
+read empties the buffer, and a write leaves it as it is, so a read repeated
+after a write to its address returns the value from before the write. A host
+repeats a busy read until it is answered before it reads another address.
+After ``ring_rst_n`` is released the node passes words but decodes nothing
 until the next word with the first-word flag.
 
 Each access crosses into the core through a request/acknowledge handshake
@@ -424,10 +429,10 @@ Registers
        Writing 0 has no effect.
    * - 0x002
      - ``STATUS``
-     - 0
+     - 0x100
      - Bit 0 ``malformed``, bit 1 ``order``: sticky, write 1 to clear.
-       Bit 8 ``idle`` (read only): no record held, warped or focused and
-       no drain under way.
+       Bit 8 ``idle`` (read only): no record held (from its header beat),
+       warped or focused and no drain under way.
    * - 0x003
      - ``PITCH``
      - 0
@@ -493,7 +498,9 @@ Where requests meet
      - the flush is made first, and the apply waits while the flush waits
        for its records
    * - apply written while a drain is stalled by ``img_ready``
-     - taken at the boundary of the next record, after that drain
+     - taken at once when the drain follows a focus, since the boundary has
+       begun, and at the next boundary when a column compare called for the
+       drain. The drain itself is not changed.
    * - dwell on or off
      - takes effect at an apply, after a flush of the window
 
@@ -516,8 +523,11 @@ synchronizers.
      - Empties the capture slots, clears the window flags and the column
        history, resets every register to its reset value and ends any drain
        in progress. Both warp tables are undefined afterwards. The ring
-       node answers core accesses with status 3 and clears a pending access
-       and its read buffer. ``rec_ready`` and ``img_valid`` stay low.
+       node answers core accesses with status 3 from the first ``ring_clk``
+       edge at which ``rst_n`` is low, and from the second edge after that
+       it clears a pending access and its read buffer. A read whose header
+       has already left with status 1 still gets both data words.
+       ``rec_ready`` and ``img_valid`` stay low.
    * - ``ring_rst_n``
      - 2 ``ring_clk`` cycles
      - Resets the ring node only. ``ring_out_valid`` and ``ring_out_first``

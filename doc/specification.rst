@@ -319,8 +319,8 @@ Record boundary
 
 The boundary of record ``x`` is the stretch between records in which the
 sequencer waits: it begins once the last contribution of the record before
-has been issued, and it ends when record ``x`` starts its focus or its skip
-drains. While the sequencer waits, it takes pending requests in this order:
+has been issued, and it ends when record ``x`` starts its focus or the drains
+that its column compare calls for. While the sequencer waits, it takes pending requests in this order:
 
 1. a flush requested through ``CONTROL.flush``, once it is due
 2. an apply, unless a flush is pending, preceded by a flush when it changes
@@ -330,8 +330,8 @@ drains. While the sequencer waits, it takes pending requests in this order:
 4. the focus of record ``x``, once the store is full and the drain before it
    has issued its last read
 
-A request that arrives once the skip drains of record ``x`` have begun waits
-for the next boundary, so that it can never change a compare that has
+A request that arrives once the skip drains or the order flush of record ``x``
+have begun waits for the next boundary, so that it can never change a compare that has
 already been made. When no record is waiting, the boundary lasts until one
 arrives, and a request is taken at once. In steady state the boundary is only
 a few cycles long, so the bench makes its mid-record apply well inside a
@@ -434,12 +434,17 @@ Clocks, resets and modes
 Each domain has its own active-low reset, asserted asynchronously and released
 through a two-flop synchronizer (``u_core_reset``, ``u_ring_reset``). A third
 synchronizer (``u_core_reset_ring``) gives the ring node the core's reset in
-``ring_clk``. A core reset alone empties the capture slots, clears the flags,
-column history and registers and ends any drain. The ring node then answers
-core accesses with an error and clears
-its pending request and read buffer, and it goes on doing so until its own
-view of the core reset is released, two ``ring_clk`` cycles after ``rst_n``
-rises. A ring reset alone resets only the node, and the core runs on with the
+``ring_clk``, asserted at once, and the node sets the status of a request
+header from it alone, so that a header taken at any edge at which ``rst_n`` is
+low is answered with an error. What the node then does with the packet follows
+the status that the header carried out, so an answer whose header left with
+status 1 completes. A plain two-flop synchronizer of ``rst_n``
+(``u_core_state_ring``) gives the node the core's reset in step with
+``ring_clk``, from which it clears its pending request and read buffer, two
+``ring_clk`` edges after ``rst_n`` falls. A core reset alone empties the
+capture slots, clears the flags, column history and registers and ends any
+drain. The ring node answers core accesses with an error until its view of the
+core reset is released, two ``ring_clk`` cycles after ``rst_n`` rises. A ring reset alone resets only the node, and the core runs on with the
 registers it holds.
 
 A core reset leaves both warp tables undefined. ``rst_n`` is asserted
@@ -1069,7 +1074,7 @@ Targets
      -
    * - pin edges
      - ``rec_*`` north, all others south, none east or west
-     - 19 north, 125 south
+     - 19 north, 126 south
    * - layers
      - signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2
      -
@@ -1158,6 +1163,20 @@ the interface, not from the RTL. Its runs:
        its last beat, on beat 0 and twice with ``img_ready`` held low, with
        the stream framed by a receiver that sees only the image ports. Every
        column it frames must be one that the testbench saw complete.
+   * - flush_apply
+     - an apply written during the order flush of a step back of 9 with a new
+       pitch and weights, of a repeat with dwell switched on in the shadow
+       set, of a step back of 10 and of a step of 16,384. The record whose
+       compare called for each flush must be focused with the old set.
+   * - ring_answer
+     - a read answered from the read buffer, with ``rst_n`` falling 1 to 39 ns
+       after the edge that takes its header, for ``ID``, ``WEIGHT0`` and a
+       warp-table entry, with and without invalid ring cycles before the
+       data words. Both data words must carry the value.
+
+The sign-off's bench check takes twelve runs, so ``flush_apply`` and
+``ring_answer`` run with the same testbench through ``make bench-runs``, and
+count for coverage and mutants as extra runs of the sign-off configuration.
 
 Besides the testbench, a scan shift simulation runs through every chain, and a
 short four-state simulation checks that no control output is unknown after
