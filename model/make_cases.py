@@ -966,6 +966,8 @@ def order_flush_apply():
         for column in columns:
             case.record(column, 0, lamb_record(case.rng, column))
         case.wait_idle()
+        # each section starts behind the last column before its reset or flush: a blank window, no order event
+        case.read(ADDRESS_STATUS)
         shadow()
         case.read(ADDRESS_CONTROL)
         # the record that calls for the order flush, then the apply while the flush is on the image stream: its
@@ -992,12 +994,13 @@ def order_flush_apply():
         case.write(ADDRESS_DWELL, dwell_setting(2, 3))
     case.write(ADDRESS_CONTROL, 2)
     case.wait_idle()
-    flush_then_apply((27570, 27571, 27572), 27572, 27573, dwell_on, 800)
+    flush_then_apply((27540, 27541, 27542), 27542, 27543, dwell_on, 800)
     case.write(ADDRESS_DWELL, 0)
     case.apply()
     case.wait_idle()
 
-    # step back by 10 and a step of 16384, each with a new pitch and weights
+    # step back by 10 and a step of 16384, each with a new pitch and weights, each section again starting behind
+    # the last column
     def pitch_only(p, weights):
         def change():
             case.write(ADDRESS_PITCH, p)
@@ -1005,7 +1008,7 @@ def order_flush_apply():
         return change
     case.write(ADDRESS_CONTROL, 2)
     case.wait_idle()
-    flush_then_apply((1200, 1201, 1202), 1192, 1193, pitch_only(200, old), 1700)
+    flush_then_apply((12000, 12001, 12002), 11992, 11993, pitch_only(200, old), 1700)
     case.write(ADDRESS_CONTROL, 2)
     case.wait_idle()
     flush_then_apply((3000, 3001, 3002), 3002 + 16384, 3003 + 16384, pitch_only(90, new), 3000)
@@ -1022,6 +1025,17 @@ def ring_answer():
     case.read(ADDRESS_ID)
     header_edge = RING_PERIOD_NS / 2
     targets = ((ADDRESS_ID, None), (ADDRESS_WEIGHT, 0x1234ABCD), (ADDRESS_TABLE + 77, 0x0BADCAFE))
+    # starting a read empties the buffer: a read of another address answered busy, then the first address at once
+    case.config(CONFIG_RING_GAP, 0)
+    case.command(READ_ONCE, STATUS_BUSY << 20 | ADDRESS_ID, 0)
+    case.command(WAIT_CYCLES, 0, 100)
+    case.command(READ_ONCE, STATUS_BUSY << 20 | ADDRESS_PITCH, 0)
+    case.command(READ_ONCE, STATUS_BUSY << 20 | ADDRESS_ID, 0)
+    case.command(WAIT_CYCLES, 0, 100)
+    case.command(READ_ONCE, STATUS_BUSY << 20 | ADDRESS_ID, 0)
+    case.command(WAIT_CYCLES, 0, 100)
+    case.command(READ_ONCE, STATUS_DONE << 20 | ADDRESS_ID, case.model.read(ADDRESS_ID))
+
     for gap in (0, 100):
         case.config(CONFIG_RING_GAP, gap)
         for address, value in targets:

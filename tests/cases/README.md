@@ -22,5 +22,5 @@ Each run NAME has three files, read with $readmemh by tb/saft_tb.sv:
 | apply | 215 | 4617 | 2600 | 9 |
 | review | 777 | 10260 | 7345 | 4 |
 | framing | 1251 | 10773 | 1365 | 3 |
-| flush_apply | 279 | 10260 | 17360 | 20 |
-| ring_answer | 162 | 0 | 0 | 0 |
+| flush_apply | 283 | 10260 | 17360 | 20 |
+| ring_answer | 171 | 0 | 0 | 0 |
