@@ -2,6 +2,15 @@
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+
+# Spares and their ties keep the places that the spare stage gave them. FIRM cells are fixed for every later
+# legalisation (the tree's, the repairs' and the routed stage's), so that new cells never push a tie out of its
+# cluster's reach (make check-spares).
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set taps $::env(SAFT_TRUNK_TAPS)
 set span [expr {$::env(SAFT_TRUNK_SPAN) * [$block getDbUnitsPerMicron]}]
