@@ -55,13 +55,38 @@ foreach inst [$block getInsts] {
 puts "eco: $sram_buffers SRAM outputs buffered"
 
 # Flop clock pins at the end of long leaf wires
-# The tree is built and sized on placement estimates. In run 13b leaf buffers of the drain's entry
-# branches sat 800 to 900 um from flops that lie within 60 um of each other, and the routed wires gave
-# 24 flops up to 169 ps at typical against the sign-off's 150 ps. Wire slew hardly follows the corner:
-# those pins read 0.17 to 0.19 ns at slow on this extraction. A leaf net of flops that gives one of them
-# more than 0.16 ns at slow here, whose flops lie within 100 um and at least 200 um from its buffer,
-# gets an sg13g2_buf_4 in the middle of its flops. A spread leaf is left alone: in run 13c two of lane
-# 0's front-end leaves, with flops over 287 and 1,283 um, came out worse with a buffer in their middle.
+# The tree is built and sized on placement estimates, and some leaf buffers sit hundreds of um from their
+# flops: the drain's entry branches reach flops between the lanes' banks and the output register. Wire slew
+# hardly follows the corner, and the sign-off allows 150 ps at typical, so a leaf net of flops that gives
+# one of them more than 0.16 ns at slow on this extraction is split by place. Its flops are taken in groups
+# that each lie within 100 um (greedily, from west to east), and each group at least 200 um from the leaf
+# buffer gets an sg13g2_buf_4 in its middle, driven from the leaf net. A group nearer the buffer stays on
+# it. One buffer in the middle of flops that lie far apart drives long wires both ways, and came out
+# worse (264 ps for two of lane 0's front-end leaves, with flops over 287 and 1,283 um).
+proc leaf_groups {loads limit} {
+  set groups {}
+  foreach load [lsort -real -index 1 $loads] {
+    lassign $load pin x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] pins x0 y0 x1 y1
+      set nx0 [expr {min($x0, $x)}]
+      set ny0 [expr {min($y0, $y)}]
+      set nx1 [expr {max($x1, $x)}]
+      set ny1 [expr {max($y1, $y)}]
+      if {$nx1 - $nx0 + $ny1 - $ny0 <= $limit} {
+        lset groups $i [list [concat $pins [list $pin]] $nx0 $ny0 $nx1 $ny1]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $pin] $x $y $x $y]
+    }
+  }
+  return $groups
+}
+
 set clock_buffers 0
 foreach inst [$block getInsts] {
   if {![regexp {^clk(buf|delay|split)_} [$inst getName]]} {
@@ -82,8 +107,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set worst 0.0
-  set xs {}
-  set ys {}
+  set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -91,29 +115,44 @@ foreach inst [$block getInsts] {
     set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
+    lappend loads [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
   if {$worst <= 0.16} {
     continue
   }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
-  set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
-    - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
   lassign [$output getAvgXY] found driver_x driver_y
-  set reach [expr {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y)}]
-  if {$spread > 100.0 || $reach < 200.0} {
-    puts [format "eco: clock net %s reaches %.3f ns, flops within %.0f um, %.0f um from its buffer, left" \
-      [$net getName] $worst $spread $reach]
-    continue
+  set driver_x [expr {$driver_x / double($dbu)}]
+  set driver_y [expr {$driver_y / double($dbu)}]
+  set groups [leaf_groups $loads 100.0]
+  set split 0
+  foreach group $groups {
+    lassign $group pins x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    set reach [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$reach < 200.0} {
+      continue
+    }
+    # Every pin of a net that keeps no load of its own moves to the buffer, which insert_buffer does without
+    # -load_pins
+    if {[llength $groups] == 1} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $x $y] \
+        -buffer_name clkbuf_eco_$clock_buffers -net_name clkbuf_eco_$clock_buffers
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $pins -location [list $x $y] \
+        -buffer_name clkbuf_eco_$clock_buffers -net_name clkbuf_eco_$clock_buffers
+    }
+    puts [format "eco: clock net %s reaches %.3f ns, %d of its %d flops within %.0f um buffered at (%.1f, %.1f), %.0f um from its buffer" \
+      [$net getName] $worst [llength $pins] [llength $loads] [expr {$x1 - $x0 + $y1 - $y0}] $x $y $reach]
+    incr clock_buffers
+    incr split
   }
-  puts [format "eco: clock net %s reaches %.3f ns at a load, buffered at (%.1f, %.1f)" [$net getName] $worst $x $y]
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $x $y] \
-    -buffer_name clkbuf_eco_$clock_buffers -net_name clkbuf_eco_$clock_buffers
-  incr clock_buffers
+  if {!$split} {
+    puts [format "eco: clock net %s reaches %.3f ns, every group of its flops within 200 um of its buffer, left" \
+      [$net getName] $worst]
+  }
 }
-puts "eco: $clock_buffers clock leaf nets buffered at their flops"
+puts "eco: $clock_buffers clock buffers at groups of flops on long leaf wires"
 
 # Sign-off reads the slow corner with 12% more wire capacitance than this extraction, so the repair
 # keeps the flow's margins below the limits
