@@ -304,10 +304,16 @@ check-views-bad:
 # run 09), which the pin check holds later releases to, and antenna figures from the built LEF
 PIN_BASE_LEF ?=
 PIN_TABLE_RUN ?= 10
+# With PIN_BASE_LEF (release 1.0's LEF) the places come from it and the antenna figures from the built LEF;
+# without it both come from the built LEF, whose pins make check-pins holds to release 1.0's table.
 pin-table:
-	test -n "$(PIN_BASE_LEF)" || { echo "pin-table: give PIN_BASE_LEF, release 1.0's LEF"; exit 1; }
-	python3 scripts/pin_table.py $(PIN_BASE_LEF) doc/integration.rst --run 09 \
-		--antenna-lef $(VIEWS)/saft.lef --antenna-run $(PIN_TABLE_RUN)
+	test -n "$(PIN_TABLE_RUN)" || { echo "pin-table: give PIN_TABLE_RUN, the run of the built LEF"; exit 1; }
+	if [ -n "$(PIN_BASE_LEF)" ]; then \
+	  python3 scripts/pin_table.py $(PIN_BASE_LEF) doc/integration.rst --run 09 \
+	    --antenna-lef $(VIEWS)/saft.lef --antenna-run $(PIN_TABLE_RUN); \
+	else \
+	  python3 scripts/pin_table.py $(VIEWS)/saft.lef doc/integration.rst --run $(PIN_TABLE_RUN); \
+	fi
 
 # Everything from a clean checkout to GDS, the hand-off views, the project's own checks and the
 # whole sign-off run: the base layers and, while eco/ holds a change, the metal-only ECO on them

@@ -614,9 +614,9 @@ lanes' valids, ``busy`` and ``read_landing``), or stays on the free clock
 focus, ``history`` and the slot flags). The reset values of the drain's read
 fields are never read. The register block's gates, older than this plan,
 break the rule: their shadow registers and working set are read at their
-reset values until the ring writes and applies them, and in release 1.3's
-RTL their enables have no reset term (design review, row 27, with the fix
-for the next RTL change).
+reset values until the ring writes and applies them, and in the RTL of
+releases 1.3 and 1.4 their enables have no reset term (design review,
+row 27, with its fix).
 
 Scan shift. ``scan_en`` is each new gate's test enable, so shift clocks every
 flop behind it, and the chains are the same as without the gates but for
@@ -963,10 +963,13 @@ Release 1.3 (run 13) adds 14 gated branches, in the lanes, the drain and the
 sequencer. Its ``clk`` tree holds 35 trunk buffers, 1,795 in the local trees,
 308 added for balance and 8 that split nets, besides 186 clock gates. The
 balance step brings every branch to the deepest gated ones, so the registers'
-clock arrives at 3.14 ns at slow with a skew of 0.799 ns in the sign-off. The
-routed repair adds a buffer to any leaf whose flops lie close together but far
-from their tree buffer, since the routed wire there, not the buffer's size,
-set the clock-pin slew (run records, Run 13).
+clock arrives at 3.14 ns at slow with a skew of 0.799 ns in the sign-off; in
+release 1.4 (run 14), built the same way, at 3.00 ns with 0.716 ns. The
+routed repair takes the flops of a leaf that is slow on the routed
+extraction in groups that each lie within 100 um, and gives each group that
+lies 200 um or more from the leaf's tree buffer a buffer of its own, since
+the routed wire there, not the buffer's size, sets the clock-pin slew (run
+records, Runs 13 and 14a).
 
 The SRAM reads set the pace of the memory paths. Their clock-to-data time at
 slow is taken with the 5% derate:
