@@ -275,15 +275,52 @@ the sign-off's figure at the typical corner on the workload run.
      - 0.742
      - 39.5
      - 766
+   * - 14a
+     - ``a225853``
+     - GDS, whole sign-off with ``--release``; clock-pin slew (175.05 ps at typ) and the record of excepted endpoints failed, ``make check-spares`` failed (two ties of cluster lane3 at 79 and 85 um)
+     - +1.010
+     - 0
+     - +0.081
+     - 0
+     - 0 (deck)
+     - 
+     - 0.738
+     - 39.5
+     - 766
+   * - 14
+     - ``2c5475c``
+     - GDS, SIGNOFF PASS (release 1.4)
+     - +1.099
+     - 0
+     - +0.069
+     - 0
+     - 0 (deck)
+     - 37,512
+     - 0.738
+     - 39.5
+     - 766
+   * - 14f
+     - ``2c5475c``
+     - fresh clone, ``make signoff`` to GDS; netlist, DEF and SDC identical to run 14, GDS but for header dates
+     - +1.099
+     - 0
+     - +0.069
+     - 0
+     - 0 (deck)
+     - 37,512
+     - 0.738
+     - 39.5
+     - 766
 Records: `Run 01 <01-first-placement.rst>`_, `Run 02 <02-first-route.rst>`_,
 `Run 03 <03-margins-and-ties.rst>`_, `Run 04 <04-clock-trunk.rst>`_,
 `Run 06 <06-frozen-rtl.rst>`_, `Run 07 <07-sram-outputs.rst>`_,
 `Runs 08a, 08 and 08r <08-framing-and-antennas.rst>`_, `Run 09 <09-release.rst>`_ (release 1.0) and
 `Run 10 <10-power.rst>`_ (release 1.1), `Runs 11a and 11 <11-spares.rst>`_
-(base layers of release 1.2), `Run 12 <12-eco.rst>`_ (release 1.2) and
-`Runs 13a to 13f <13-gating.rst>`_ (release 1.3).
-Figures of runs 04, 06, 07, 08a, 08r and 09 to 13 are sign-off's, the others
+(base layers of release 1.2), `Run 12 <12-eco.rst>`_ (release 1.2),
+`Runs 13a to 13f <13-gating.rst>`_ (release 1.3) and `Runs 14a, 14 and 14f
+<14-boundary-and-ring.rst>`_ (release 1.4).
+Figures of runs 04, 06, 07, 08a, 08r and 09 to 14 are sign-off's, the others
 the flow's where marked. Spares are the spare cells of the base layers, ties
-aside. ``runs/signoff.csv`` holds the main figures of run 13 (``saft-base``),
-written by ``signoff run --record``; those of runs 11 and 12 are in it at
-commit ``45fa6cb``.
+aside. ``runs/signoff.csv`` holds the main figures of run 14 (``saft-base``),
+written by ``signoff run --record``; those of run 13 are in it at commit
+``d3b0d83`` and those of runs 11 and 12 at commit ``45fa6cb``.

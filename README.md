@@ -11,118 +11,126 @@ from synthesis to GDS, the sign-off configuration and the run records.
 
 ![Layout of the routed block](runs/layout.png)
 
-The picture shows the routed block of run 13 (3,498.72 x 997.92 um core): four
+The picture shows the routed block of run 14 (3,498.72 x 997.92 um core): four
 image banks along the south edge, the record banks and the warp table along the
 north edge, and the logic between them.
 
 Status
 ------
 
-This is **release 1.3** of the block, a new set of masks. Its layout is run
-13 (runs/13-gating.rst), built by the flow of commit `63de2c8` from the RTL of
-commit `1e115e5`, which has not changed since. Release 1.3 gates the clocks of
-the lanes, the drain and the sequencer in the RTL (*Crimson-SAFT
-specification*, Clock gating), takes release 1.2's first-contribution read
-into the RTL, and has new base layers with spares on release 1.0's outline
-and pins. The figures below come from run 13's sign-off unless a row says
-otherwise.
+This is **release 1.4** of the block, a new set of masks. Its layout is run
+14 (runs/14-boundary-and-ring.rst), built by the flow of commit `2c5475c`
+from the RTL of commit `f3deb48`, which has not changed since. Release 1.4
+mends two faults of release 1.3's RTL, both seen at the ports (*Crimson-SAFT
+design review*, rows 28 and 29): an apply written during the order flush of
+a repeat or a step back is now taken at the next record's boundary, and a
+read answered from the ring node's buffer keeps its data words when `rst_n`
+falls after its header. It has new base layers with spares on release 1.0's
+outline and pins. The figures below come from run 14's sign-off unless a row
+says otherwise.
 
 | Layout | RTL it implements | Where the RTL is committed |
 | --- | --- | --- |
-| release 1.3, run 13, `make final` | the gated RTL with the first-contribution read change | rtl/ (commit `1e115e5`) |
+| release 1.4, run 14, `make final` | release 1.3's RTL with the two mends | rtl/ (commit `f3deb48`) |
 
-No ECO is pending on release 1.3's base layers, so eco/ is empty and `make
+No ECO is pending on release 1.4's base layers, so eco/ is empty and `make
 signoff` builds the base layers alone. The spare plan, the spare stage and the
 ECO stage stay in the flow for the chip's next change: with no change in eco/,
 `make check-spares` checks the spares and `make eco` and `make eco-rtl` stop
 for want of a change. The ECO stage was last shown to work on release 1.2
 (run 12, commit `72ff148`), where `make eco-nets`, `eco-refuse`, `eco-paths`
-and the frozen check passed. The locked limits and testbench are unchanged.
+and the frozen check passed. Release 1.2's change scripts, which the present
+layout does not need, are kept outside the build and CI in
+archive/eco-release-1.2; they run as eco/ at commit `45fa6cb`. The locked
+limits and testbench are unchanged; the index of the testbench cases
+(tests/cases/README.md) is no longer locked and lists the two new runs.
 
-Sign-off in the project checkout, with the locked limits and testbench:
-`signoff run signoff/saft.toml --record` on run 13 gave
+Sign-off in a checkout of commit `2c5475c` with run 14's database, with the
+locked limits and testbench: `signoff run signoff/saft.toml --record` gave
 `SIGNOFF PASS saft-base: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record`. Every own check of `make signoff` passed on run 13 as well
-(`check`, `check-spares`, `timing`, `scan-check`, `check-views`,
-`check-views-bad`, `check-pins`, `macro-hold` at both corners, `xcheck`,
-`latency`, `gate-probe`, `eco-unit`). `signoff run signoff/saft.toml
---release` on run 13 gave `SIGNOFF PASS saft-base: 30 passed; not
-applicable: frozen, rebuilt, levels, faults`, with the record check (18 of
-18) against runs/signoff.csv. `make signoff` in a fresh clone of the release
-commit `d3b0d83`, with an empty build folder and an empty HOME, rebuilt the
-layout from committed files in 148 min (run 13f): its netlist, DEF and SDC
-are byte for byte run 13's, its GDS equals run 13's but for header dates,
-every own check passed, and its `--release` sign-off gave the same verdict
-and figures (power 39.534 mW, setup +0.977 ns, hold +0.061 ns). Later
-commits change documents and add `make reset-seeds` and
-`scripts/gds_compare.py`, not what `make signoff` builds. The kit's extra
-DRC rules (`make drc-extra`) ran to their end on release 1.3's GDS: 0 markers
-in every deck, the LU.c and LU.c1 deck in 4 h 20 min and the whole run in
-4 h 31 min (runs/13-gating.rst).
+faults, record`, and `signoff run signoff/saft.toml --release` at commit
+`da96521`, which holds those figures in runs/signoff.csv, gave `SIGNOFF PASS
+saft-base: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with
+the record check (18 of 18), in 25 min (4 jobs). Every own check of `make
+signoff` passed on run 14 as well
+(`check`, `xcheck`, `bench-runs`, `latency`, `gate-probe`, `eco-unit`,
+`check-spares`, `timing`, `scan-check`, `check-views`, `check-pins`,
+`macro-hold` at both corners), and so did `bench-runs-bad`,
+`check-views-bad` and `drc-lu`. `make signoff` in a fresh clone of
+`2c5475c`, with an empty build folder and an empty HOME, rebuilt the layout
+from committed files (run 14f): its netlist, DEF and SDC are byte for byte
+run 14's and its GDS equals run 14's but for header dates
+(`scripts/gds_compare.py`), every own check passed, and its sign-off with
+`--release` (at `da96521`, pulled before it ran) gave the same verdict and
+figures (power 39.506 mW, setup +1.099 ns, hold +0.069 ns), all in 94 min 41 s
+with 4 jobs. Later commits change documents, run records and the pin-table
+target, not what `make signoff` builds. The kit's extra DRC rules (`make
+drc-extra`, 3 jobs, patience 10), which the sign-off leaves out at this size,
+were started on run 14's GDS beside the release runs and had not finished
+when this was written; on run 13's GDS they took 4 h 31 min and gave 0
+markers.
 
-Release 1.2 stays buildable: `make signoff` in a clone of commit `45fa6cb`
-rebuilds its base layers (run 11) and its ECO (run 12) from committed files,
-as it did once in a fresh clone of `00a8c6e` pulled to `72ff148` (SIGNOFF PASS
-saft-base: 30 passed and saft-eco: 31 passed, each with `--release`). The
-kit's extra DRC rules, which had not finished on release 1.2's GDS when it was
-recorded, have since run to their end on it: 0 markers in every deck, the
-LU.c and LU.c1 deck in 4 h 3 min (runs/12-eco.rst). Release 1.1 is rebuilt by
-`make signoff` at `d4c92c9` and release 1.0 at `c4695f0`.
+Release 1.3 stays buildable: `make signoff` in a clone of commit `d3b0d83`
+rebuilds its layout (run 13), as a fresh clone did (run 13f, SIGNOFF PASS
+saft-base: 30 passed with `--release`). The kit's extra DRC rules gave 0
+markers on its GDS (runs/13-gating.rst). Release 1.2 is rebuilt by `make
+signoff` at `45fa6cb` (base layers, run 11, and ECO, run 12), release 1.1
+at `d4c92c9` and release 1.0 at `c4695f0`.
 
-What changed from release 1.2:
+What changed from release 1.3:
 
-| Figure | Release 1.2 (run 12) | Release 1.3 (run 13) |
+| Figure | Release 1.3 (run 13) | Release 1.4 (run 14) |
 | --- | --- | --- |
-| power at typ, workload run | 44.74 mW | 39.53 mW (-5.21 mW) |
-| clock tree, flops, logic, SRAM macros | 7.34, 13.12, 3.48, 20.80 mW | 5.70, 9.55, 3.49, 20.80 mW |
-| clock gates | 172 | 186 (14 new in the lanes, drain and sequencer) |
-| placed cells, cell area | 39,863, 0.769 mm2 | 37,682, 0.742 mm2 |
-| hold cells, their power | 3,137 (run 11), 0.363 mW | 1,700, 0.33 mW |
-| setup slack at slow | +0.778 ns | +0.977 ns, lane 1 image bank read (`A_DOUT[27]`) |
-| pixel loop at slow, flow's extraction | +1.552 ns | +1.731 ns |
-| hold slack, slow and fast | +0.253, +0.075 ns | +0.234, +0.061 ns |
-| shift mode, setup and hold | +6.74, +0.092 ns | +6.93, +0.061 ns |
-| `clk` latency, skew at slow | 2.65, 0.530 ns | 3.14, 0.799 ns |
-| port-register skew, clock-pin slew at typ | 0.216 ns, 112 ps | 0.423 ns, 146 ps |
-| insertion delay to the budget reference, slow and fast | 2.572, 1.143 ns | 3.050, 1.350 ns |
-| IR drop | 0.089% VDD, 0.068% VSS | 0.061% (worst rail) |
-| wire, vias | 2.401 m, 283,583 | 2.354 m, 271,937 |
-| spares free | 762 of 766 | 766 of 766 |
-| mutants caught | 28 of 30 | 28 of 30 |
+| power at typ, workload run | 39.53 mW | 39.51 mW |
+| clock tree, flops, logic, SRAM macros | 5.70, 9.55, 3.49, 20.80 mW | 5.73, 9.47, 3.50, 20.80 mW |
+| flops on the scan chains | 6,214 | 6,217 (`header_out` and the two stages of `u_core_state_ring`) |
+| placed cells, cell area | 37,682, 0.742 mm2 | 37,512, 0.738 mm2 |
+| hold cells | 1,700 | 1,218 |
+| setup slack at slow | +0.977 ns, lane 1 image bank read (`A_DOUT[27]`) | +1.099 ns, lane 0's range bin into the store window |
+| hold slack, slow and fast | +0.234, +0.061 ns | +0.261, +0.069 ns |
+| shift mode, setup and hold | +6.93, +0.061 ns | +6.88, +0.078 ns |
+| `clk` latency, skew at slow | 3.14, 0.799 ns | 3.00, 0.716 ns |
+| port-register skew at slow, clock-pin slew at typ | 0.423 ns, 146 ps | 0.283 ns, 127 ps |
+| IR drop, worst rail | 0.061% | 0.069% |
+| wire, vias | 2.354 m, 271,937 | 2.317 m, 271,654 |
+| spares free | 766 of 766 | 766 of 766 |
+| mutants caught, at a release (the twelve runs of design.json) | 28 of 30, 19 of 20 in control logic | 27 of 30, 18 of 20 |
+| mutants caught with the two new runs | | 28 of 30, 19 of 20 |
 
-The gates saved 5.21 mW, from 44.74 to 39.53 mW, against the plan's estimate
-of 5.2 mW from run 12's breakdown and the gate probe's open cycles: the
-flops' clock pins fell from 8.55 to 4.52 mW and the local and balance trees
-from 6.20 to 4.51 mW (runs/13-gating.rst gives the breakdown by group). The hold margins set from
-run 11's measured gap between the flow and the sign-off cut the hold cells
-from 3,137 to 1,700, with hold met in both modes at both corners.
+The routed repair now splits a slow clock leaf whose flops lie far apart and
+buffers each distant group: the worst clock-pin slew fell from 146 to 127 ps
+at typical, and the spares and their ties are fixed from the clock stage on
+(runs/14-boundary-and-ring.rst, run 14a).
 
-| Target | Specification | Measured on release 1.3 | Source |
+| Target | Specification | Measured on release 1.4 | Source |
 | --- | --- | --- | --- |
-| throughput | at most 1,200 cycles a record | 1,189 cycles | bench, workload run, run 13 |
-| pixel latency | at most 5 cycles from acceptance | 4 cycles, worst over the 12 bench runs | `make latency`, run 13 |
-| results | bit for bit with the reference model | 12 of 12 bench runs pass with the locked testbench, also on the synthesized and final netlists | bench, gatesim, run 13 |
-| power | at most 48.0 mW at typ on the workload run; release 1.3's goal at most 42.0 mW | 39.53 mW | power, goals, run 13 |
-| setup at slow, func | met at 10 ns with 5% OCV and 0.3 ns uncertainty; no worse than release 1.0's +0.460 ns | +0.977 ns | slack, run 13 |
-| hold, func | met at slow and fast | +0.234 ns slow, +0.061 ns fast; SRAM inputs at least +0.274 ns slow and +0.103 ns fast | slack, `make macro-hold`, run 13 |
-| shift mode | both clocks at 40 ns | setup +6.93 ns, hold +0.061 ns | slack, run 13 |
-| clock gate enables | met | setup at least +3.614 ns at slow, hold at least +1.659 ns slow and +0.604 ns fast | `make gate-paths`, run 13 |
-| clock | `clk` from the south centre on an east-west trunk | latency 3.14 ns, skew 0.799 ns, port-register skew 0.423 ns at slow; clock-pin slew 146 ps at typ | clocks, run 13 |
-| slew, load, fanout | Liberty limits | 0 pins over | electrical, run 13 |
-| antennas | no net over the kit's ratios; inputs protected for chip wiring | 0 nets over; a diode on each of the 51 inputs | antenna, run 13 |
-| static IR drop | at most 2% per rail | 0.061% | ir, run 13 |
-| DRC and LVS | no marker, clean | 0 markers, LVS clean; the kit's extra rules: 0 markers in every deck; LU.c and LU.c1 also by `make drc-lu`: 0 markers | drc, lvs, `make drc-extra`, `make drc-lu`, run 13 |
-| outline and pins | release 1.0's, to the database unit | die 3,534.045 x 1,034.725 um, 145 of 145 pins | `make check`, `check-pins`, run 13 |
-| spares | as planned, kept by every step | 51 of 51 clusters, 766 free | `make check-spares`, run 13 |
-| scan | 8 chains, chain 7 on `ring_clk` | 8 chains of 6,214 flops shift cleanly; 84 spare flops off the chains | `make scan-check`, `make check`, run 13 |
-| four-state start | no control output unknown after reset | pass | `make xcheck`, run 13 |
-| coverage | at least 90% | lines 99.5%, branches 99.3% | coverage, run 13 |
-| mutants | at least 85% of all, 70% in control logic | 28 of 30 caught (93.3%), 19 of 20 in control logic (95%) | mutants, run 13 |
-| hand-off views | LEF and models agree with the database and the port budgets | all checks pass; edited copies refused by `make check-views-bad` | `make check-views`, run 13 |
+| throughput | at most 1,200 cycles a record | 1,189 cycles | bench, workload run, run 14 |
+| pixel latency | at most 5 cycles from acceptance | 4 cycles, worst over the 12 bench runs | `make latency`, run 14 |
+| results | bit for bit with the reference model | 12 of 12 bench runs pass with the locked testbench, also on the synthesized and final netlists; `flush_apply` and `ring_answer` pass on the RTL | bench, gatesim, `make bench-runs`, run 14 |
+| power | at most 48.0 mW at typ on the workload run | 39.51 mW | power, goals, run 14 |
+| setup at slow, func | met at 10 ns with 5% OCV and 0.3 ns uncertainty; no worse than release 1.0's +0.460 ns | +1.099 ns | slack, run 14 |
+| hold, func | met at slow and fast | +0.261 ns slow, +0.069 ns fast | slack, `make macro-hold`, run 14 |
+| shift mode | both clocks at 40 ns | setup +6.88 ns, hold +0.078 ns | slack, run 14 |
+| clock | `clk` from the south centre on an east-west trunk | latency 3.00 ns, skew 0.716 ns, port-register skew 0.283 ns at slow; clock-pin slew 127 ps at typ | clocks, run 14 |
+| slew, load, fanout | Liberty limits | 0 pins over | electrical, run 14 |
+| antennas | no net over the kit's ratios; inputs protected for chip wiring | 0 nets over; a diode on each of the 51 inputs | antenna, run 14 |
+| static IR drop | at most 2% per rail | 0.069% | ir, run 14 |
+| DRC and LVS | no marker, clean | 0 markers, LVS clean; LU.c and LU.c1 by `make drc-lu`: 0 markers | drc, lvs, `make drc-lu`, run 14 |
+| outline and pins | release 1.0's, to the database unit | die 3,534.045 x 1,034.725 um, 145 of 145 pins | `make check`, `check-pins`, run 14 |
+| spares | as planned, kept by every step | 51 of 51 clusters, 766 free | `make check-spares`, run 14 |
+| scan | 8 chains, chain 7 on `ring_clk` | 8 chains of 6,217 flops shift cleanly; 84 spare flops off the chains | `make scan-check`, `make check`, run 14 |
+| four-state start | no control output unknown after reset | pass | `make xcheck`, run 14 |
+| coverage | at least 90% | lines 99.6%, branches 99.3% | coverage, run 14 |
+| mutants | at least 85% of all, 70% in control logic | 27 of 30 (90%) and 18 of 20 (90%) with the twelve runs, as a release counts; 28 of 30 and 19 of 20 with the two new runs | mutants, run 14 |
+| hand-off views | LEF and models agree with the database and the port budgets | all checks pass; edited copies refused by `make check-views-bad` | `make check-views`, run 14 |
 
-The mutants check names three survivors, the same as release 1.2's, and no
-test that keeps to the interface can catch any of them. None was proved
-equivalent within the check's time. No mutant of the draw touched a clock
+The mutants check, with the two new runs, names three survivors, the same as
+release 1.2's and 1.3's, and no test that keeps to the interface can catch
+any of them. None was proved equivalent within the check's time. A release
+counts the twelve runs of design.json alone, and these also miss two mutants
+of the new RTL's draw that `flush_apply` and `ring_answer` catch:
+`u_sequencer.history` stuck at 1, and `action_live == ACTION_READ` stuck at 0
+in the ring node's read-buffer flag (runs/14-boundary-and-ring.rst). No mutant of the draw touched a clock
 gate's enable; one that kept a gate open would change no port either, and the
 gate probe counts each gate's open cycles instead.
 
@@ -142,48 +150,56 @@ gate probe counts each gate's open cycles instead.
   `make eco-unit-bad` shows the pixel loop's unit bench failing on that
   enable.
 
-Closed: the specification, interface and review table (27 rows), with
-release 1.3's clock gating plan reviewed and its findings fixed (row 27's
-fix waits for the next RTL change, see Open); the
+Closed: the specification, interface and review table (29 rows); the
 reference model and the testbench with its framing, pixel latency, gate probe,
-mutant and coverage checks in CI; the RTL with release 1.2's change and the
-clock gates (commit `1e115e5`); the flow from synthesis to GDS on release
-1.0's outline, with the pins placed from release 1.0's table, the spare plan
-made again and its stage, and hold margins set from the measured gap between
-the flow and the sign-off; the power goal of 42.0 mW; the pin and spare
-checks; the hand-off views and the integration notes; the four-state and scan
-shift simulations; the sign-off of release 1.3's layout (run 13, SIGNOFF
-PASS, also with `--release`), its rebuild from a fresh clone of `d3b0d83`
-(run 13f) and the kit's extra DRC rules on its GDS; the hold-cell breakdown
-on runs 11 and 13; the kit's extra DRC rules on release 1.2's GDS.
+mutant and coverage checks in CI, and the runs `flush_apply` and
+`ring_answer` with their faulty copies (`make bench-runs`, `bench-runs-bad`);
+the RTL with release 1.3's clock gates and the two mends of release 1.4
+(commit `f3deb48`); the flow from synthesis to GDS on release 1.0's outline,
+with the pins placed from release 1.0's table, the spare plan and its stage,
+spares fixed from the clock stage on, and the routed repair of long clock
+leaves; the pin and spare checks; the hand-off views and the integration
+notes; the four-state and scan shift simulations; the sign-off of release
+1.4's layout (run 14) and its rebuild from a fresh clone (run 14f); the
+releases before it, whose records stay in runs/.
 
 Open:
 
-- The three mutant survivors above, which no test at the ports can catch.
-- `make reset-seeds` fails on release 1.3's RTL: the locked testbench's
-  `resets_ring` run fails with 5 of the seeds 1 to 40 (11, 14, 18, 23, 25)
-  from random start values, since the register block's gated shadow and
-  working registers miss their reset in two-state simulation when the
-  synchronized reset starts low (design review row 27). The cells' reset is
+- The three mutant survivors above, which no test at the ports can catch,
+  and the two that only the new runs catch, which a release, counting the
+  twelve runs of design.json, leaves standing (27 of 30 and 18 of 20, above
+  the bars of 26 and 14).
+- The ring node's header status still takes the core reset as its reset
+  synchronizer asserts it, so an assertion within a flop's setup window of a
+  `ring_clk` edge can leave those two status bits, which leave the block,
+  metastable for that cycle; the rest of the node now follows the status that
+  left or a two-flop synchronizer (design review row 29). The locked
+  testbench requires status 3 at every `ring_clk` edge at which `rst_n` is
+  low, which no form synchronous to `ring_clk` can give: a variant whose
+  header status took the synchronized reset failed `resets_sweep` (32 errors)
+  and `resets_core` (2 errors).
+- `make reset-seeds` fails on the RTL: the locked testbench's `resets_ring`
+  run fails with 5 of the seeds 1 to 40 (11, 14, 18, 23, 25) from random
+  start values, since the register block's gated shadow and working
+  registers miss their reset in two-state simulation when the synchronized
+  reset starts low (design review row 27). The cells' reset is
   level-sensitive, so the layout is not affected, and the sign-off's bench,
   gatesim and mutants checks passed with their own seeds. The fix, a reset
   term in four gate enables (tests/reset_seeds), passes 40 of 40 seeds
-  (`make reset-seeds-patched`) and waits for the next RTL change. The
-  failure of design review row 26 had the same cause, so the third
-  sequencer gate (about 0.13 mW) can return with it.
-- The clock skew rose from 0.530 to 0.799 ns at slow and the latency from
-  2.65 to 3.14 ns: the gated branches of the lanes and the drain are deeper,
-  and the balance step brings every other branch to them. Both are within the
-  sign-off's limits, and the port budgets follow the tree.
-- The clock-pin slew at typical is 146 ps against the 150 ps allowed, with
-  little margin; the routed repair buffers only the leaves that run 13b
-  showed to need it.
-- The placed design holds 37,682 cells against the planning figure of
+  (`make reset-seeds-patched`); release 1.4's change was held to the two
+  mends, so it is not in the RTL. The failure of design review row 26 had
+  the same cause, so the third sequencer gate (about 0.13 mW) can return
+  with it.
+- The clock skew is 0.716 ns at slow and the latency 3.00 ns (release 1.2:
+  0.530 and 2.65 ns): the gated branches of the lanes and the drain are
+  deeper, and the balance step brings every other branch to them. Both are
+  within the sign-off's limits, and the port budgets follow the tree.
+- The placed design holds 37,512 cells against the planning figure of
   about 32,000, mostly buffers for the Liberty fanout limit of 8, hold cells
   and 974 spares and ties.
 - No chip-level placement, routing or timing has been run with the views.
 
-Release 1.3 contains the RTL, the testbench with its cases and reference
+Release 1.4 contains the RTL, the testbench with its cases and reference
 model, the gate probe and the other own checks, the constraints of both
 modes, the flow scripts with the pin placements and the spare plan, the
 sign-off configuration and the documents. `make views` builds the release's
@@ -219,17 +235,18 @@ The test command, which CI runs through `bash .ci/run`, is
     make ci
 
 It runs `signoff run signoff/saft.toml --only lock,design,bench,coverage,mutants`
-on the RTL, the pixel latency check of `make latency`, the gate probe (`make
-gate-probe`) and its bad copies (`make gate-probe-bad`), the flow through
+on the RTL, the two bench runs beyond design.json's twelve (`make
+bench-runs`) and their faulty copies (`make bench-runs-bad`), the pixel
+latency check of `make latency`, the gate probe (`make gate-probe`) and its
+bad copies (`make gate-probe-bad`), the flow through
 placement with the pins from release 1.0's table and the spare stage, `signoff
 run --early` on the placed database, `make check`, which holds the placed
 design and the flow settings to the floorplan and scan targets, its pins to
 release 1.0's pin table and its spares to the plan, `make check-pins-bad`,
 `make check-spares-bad`, and the pixel loop's unit bench on the first-read
-enable (`make eco-unit`, `eco-unit-bad`). In a clean clone of `696d6d0` with
-`CI=true`, an empty HOME and 4 jobs, beside a fresh clone's `make signoff`
-and the extra DRC run, `bash .ci/run` passed in 22 min 15 s, its lock check
-included.
+enable (`make eco-unit`, `eco-unit-bad`). In a clean clone of `da96521` with
+`CI=true`, an empty HOME and 4 jobs, beside the release runs of release 1.4,
+`bash .ci/run` passed in 20 min 36 s, its lock check included.
 
 Other targets:
 
@@ -237,9 +254,10 @@ Other targets:
 | --- | --- |
 | `make place`, `cts`, `route`, `final` | the flow up to that stage; a stage reruns when the content of its inputs changes |
 | `make views` | hand-off views in build/flow/views: GDS, LEF with antenna figures, slow and fast Liberty, netlist, SPEF, SDC of `func` and `shift` |
-| `make signoff` | everything from a clean checkout: the layout to GDS, its views, own checks (`check`, `xcheck`, `latency`, `gate-probe`, `eco-unit`, `check-spares`, `timing`, `scan-check`, `check-views`, `check-pins`, `macro-hold` at both corners) and `signoff run --release`; and, only while eco/ holds a change, the ECO on those layers with its own checks and `signoff run -D variant=eco --release` |
+| `make signoff` | everything from a clean checkout: the layout to GDS, its views, own checks (`check`, `xcheck`, `bench-runs`, `latency`, `gate-probe`, `eco-unit`, `check-spares`, `timing`, `scan-check`, `check-views`, `check-pins`, `macro-hold` at both corners) and `signoff run --release`; and, only while eco/ holds a change, the ECO on those layers with its own checks and `signoff run -D variant=eco --release` |
+| `make bench-runs`, `bench-runs-bad` | the runs `flush_apply` and `ring_answer` (extra runs of the sign-off configuration, which its bench check does not run) on the RTL with the locked testbench; and each on a copy of the RTL with the fault it was written for (tests/bench_runs), where it must fail |
 | `make gate-probe`, `gate-probe-bad` | every bench run with the 14 clock gates of the lanes, drain and sequencer watched: open, working and changing cycles of each, and a failure when a closed gate would have changed a register; and five copies with a narrowed enable, on each of which the probe must fail |
-| `make reset-seeds`, `reset-seeds-patched` | the two bench runs that start from random values (`resets_core`, `resets_ring`) with each of the seeds 1 to 40, on the RTL and on a copy of it with the register block's gate enables patched (tests/reset_seeds); the first fails on release 1.3's RTL (design review row 27), and neither is part of `make ci` or `make signoff` |
+| `make reset-seeds`, `reset-seeds-patched` | the two bench runs that start from random values (`resets_core`, `resets_ring`) with each of the seeds 1 to 40, on the RTL and on a copy of it with the register block's gate enables patched (tests/reset_seeds); the first fails on the RTL (design review row 27), and neither is part of `make ci` or `make signoff` |
 | `make gate-paths CORNER=slow` | setup and hold at each of those gates' enables on the sign-off's parasitics |
 | `make hold-buffers` | hold cells by the step that inserted them, by the class of endpoint that needs them and by corner and mode, and the flow's hold slack after each repair against the sign-off's, on the sign-off's parasitics |
 | `make eco` | the ECO on the final database (`flow/spare_eco.tcl` with the change scripts of eco/), its report and GDS steps and its views in build/flow/views-eco; with no change in eco/ it stops after the base's final database, at `make eco-rtl` |
@@ -256,7 +274,7 @@ Other targets:
 | `make latency` | every bench run with each contribution followed from its lane's pixel loop to its bank write, at most 5 cycles |
 | `make check-views` | the LEF against the final database, and each Liberty model's arcs against the port budgets at slow and fast |
 | `make check-views-bad` | the view check and the pin table on edited copies of the views, each of which they must refuse |
-| `make pin-table PIN_BASE_LEF=...` | the pin tables of doc/integration.rst: places, layers and sizes from release 1.0's LEF, antenna figures from the built LEF |
+| `make pin-table PIN_TABLE_RUN=14` | the pin tables of doc/integration.rst from the built LEF; with `PIN_BASE_LEF=` release 1.0's LEF, places, layers and sizes from that and antenna figures from the built LEF |
 | `python3 scripts/pin_places.py doc/integration.rst flow/pins.place` | the flow's pin placements from that table |
 | `make check-pins` | the hand-off LEF's outline and pins against release 1.0's pin table |
 | `make check-pins-bad` | the pin check on edited copies of the placed design's LEF (a pin moved, a layer changed, a wider outline), each of which it must refuse |
