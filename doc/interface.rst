@@ -524,9 +524,10 @@ synchronizers.
        history, resets every register to its reset value and ends any drain
        in progress. Both warp tables are undefined afterwards. The ring
        node answers core accesses with status 3 from the first ``ring_clk``
-       edge at which ``rst_n`` is low, and from the second edge after that
-       it clears a pending access and its read buffer. A read whose header
-       has already left with status 1 still gets both data words.
+       edge at which ``rst_n`` is low, and at the second edge after that
+       (the third when ``rst_n`` falls within the synchronizer's setup
+       window) it clears a pending access and its read buffer. A read whose
+       header has already left with status 1 still gets both data words.
        ``rec_ready`` and ``img_valid`` stay low.
    * - ``ring_rst_n``
      - 2 ``ring_clk`` cycles
