@@ -244,9 +244,10 @@ run --early` on the placed database, `make check`, which holds the placed
 design and the flow settings to the floorplan and scan targets, its pins to
 release 1.0's pin table and its spares to the plan, `make check-pins-bad`,
 `make check-spares-bad`, and the pixel loop's unit bench on the first-read
-enable (`make eco-unit`, `eco-unit-bad`). In a clean clone of `da96521` with
-`CI=true`, an empty HOME and 4 jobs, beside the release runs of release 1.4,
-`bash .ci/run` passed in 20 min 36 s, its lock check included.
+enable (`make eco-unit`, `eco-unit-bad`). In clean clones of `da96521` and
+`47b5324` with `CI=true`, an empty HOME and 4 jobs, beside the release runs of
+release 1.4, `bash .ci/run` passed in 20 min 36 s and 16 min 42 s, its lock
+check included.
 
 Other targets:
 
