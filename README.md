@@ -109,8 +109,9 @@ at typical, and the spares and their ties are fixed from the clock stage on
 | results | bit for bit with the reference model | 12 of 12 bench runs pass with the locked testbench, also on the synthesized and final netlists; `flush_apply` and `ring_answer` pass on the RTL | bench, gatesim, `make bench-runs`, run 14 |
 | power | at most 48.0 mW at typ on the workload run | 39.51 mW | power, goals, run 14 |
 | setup at slow, func | met at 10 ns with 5% OCV and 0.3 ns uncertainty; no worse than release 1.0's +0.460 ns | +1.099 ns | slack, run 14 |
-| hold, func | met at slow and fast | +0.261 ns slow, +0.069 ns fast | slack, `make macro-hold`, run 14 |
+| hold, func | met at slow and fast | +0.261 ns slow, +0.069 ns fast; SRAM inputs at least +0.252 ns slow and +0.097 ns fast | slack, `make macro-hold`, run 14 |
 | shift mode | both clocks at 40 ns | setup +6.88 ns, hold +0.078 ns | slack, run 14 |
+| clock gate enables | met | setup at least +2.911 ns at slow (the sequencer's column gate), hold at least +1.623 ns slow and +0.590 ns fast (lane 3's loop gate) | `make gate-paths`, run 14 |
 | clock | `clk` from the south centre on an east-west trunk | latency 3.00 ns, skew 0.716 ns, port-register skew 0.283 ns at slow; clock-pin slew 127 ps at typ | clocks, run 14 |
 | slew, load, fanout | Liberty limits | 0 pins over | electrical, run 14 |
 | antennas | no net over the kit's ratios; inputs protected for chip wiring | 0 nets over; a diode on each of the 51 inputs | antenna, run 14 |
