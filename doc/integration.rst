@@ -827,7 +827,10 @@ The following were not run, or did not finish, on the layout of run 14
 
 The kit's extra DRC rules, which the sign-off configuration leaves out at this
 size, gave no marker on run 09's GDS (release 1.0), on run 12's GDS (release
-1.2) and on run 13's GDS (release 1.3) with ``make drc-extra``.
+1.2) and on run 13's GDS (release 1.3) with ``make drc-extra``. On run 14's
+GDS every deck but the one of LU.c and LU.c1 gave no marker, and that deck had
+not finished when these notes were written; ``make drc-lu``, the project's
+own check of those two rules, gave 0 markers.
 
 ``make check-views`` and ``make check-views-bad`` were run on the views of
 run 14. The views' netlist, SPEF and SDC were not timed again outside the

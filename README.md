@@ -64,11 +64,13 @@ run 14's and its GDS equals run 14's but for header dates
 `--release` (at `da96521`, pulled before it ran) gave the same verdict and
 figures (power 39.506 mW, setup +1.099 ns, hold +0.069 ns), all in 94 min 41 s
 with 4 jobs. Later commits change documents, run records and the pin-table
-target, not what `make signoff` builds. The kit's extra DRC rules (`make
-drc-extra`, 3 jobs, patience 10), which the sign-off leaves out at this size,
-were started on run 14's GDS beside the release runs and had not finished
-when this was written; on run 13's GDS they took 4 h 31 min and gave 0
-markers.
+target, not what `make signoff` builds. The kit's extra DRC rules, which the
+sign-off leaves out at this size, ran on run 14's GDS by the recipe of `make
+drc-extra` (3 jobs, patience 10), started beside the release runs: after
+2 h 30 min the eight report databases of every deck but the one of LU.c and
+LU.c1 held no marker, and that deck had not finished when this was written
+(on run 13's GDS it took 4 h 20 min, and gave no marker). The own check of
+those two rules, `make drc-lu`, gave 0 markers on run 14's GDS.
 
 Release 1.3 stays buildable: `make signoff` in a clone of commit `d3b0d83`
 rebuilds its layout (run 13), as a fresh clone did (run 13f, SIGNOFF PASS
