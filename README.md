@@ -200,6 +200,9 @@ Open:
 - The placed design holds 37,512 cells against the planning figure of
   about 32,000, mostly buffers for the Liberty fanout limit of 8, hold cells
   and 974 spares and ties.
+- The kit's extra DRC deck of LU.c and LU.c1 had not finished on run 14's GDS
+  when this was written (every other extra deck: no marker; `make drc-lu`:
+  0 markers on those two rules).
 - No chip-level placement, routing or timing has been run with the views.
 
 Release 1.4 contains the RTL, the testbench with its cases and reference
